@@ -1,0 +1,445 @@
+Specification
+=============
+
+Advection-TSI is the ODU multicast time-slot interchange of the OTN switch chip, which switches 2.4 Tb/s through six instances of it. One instance takes four ingress ODU4 streams of 128-bit words, writes one round of each stream into slot pages, and drives eight egress streams. At each calendar position an egress stream carries any word of any ingress port from the previous round, so a tributary can be bridged to a working and a protect path, or dropped and continued. The block is closed on ASAP7 at 1.06 GHz (943 ps) with the memory release that withdraws the 256x128 single-port shape. Each former slot buffer is built from two 256x64 macros that are read with one address in one cycle, so the read latency is unchanged.
+
+The ports, registers and cycle behaviour are specified in Interface. N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round (128 to 256, planned 256).
+
+Levels and partitions
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells, estimate
+     - Cells, limit
+     - Routing
+   * - top
+     - ``tsi_top``
+     - 1
+     - 14,000 of its own
+     - 28,000
+     - M1 to M7, power mesh on M8 and M9
+   * - hardened partition
+     - ``tsi_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 22,000
+     - 44,000
+     - M1 to M6, supplies brought out on M6
+
+The top holds the four ingress aligners, the calendar and page counters, the write bus, the AXI4-Lite slave and the register file. A slice holds the slot pages of all four ingress ports, the two connection maps and the per-grain egress state for its two egress calendars, and the read pipeline. Egress stream e is driven by slice e/2 (rounded down), calendar e mod 2. The estimate for the whole block is 4 x 22,000 + 14,000 = 102,000 cells, and the limit of each level is twice its estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - 28.3 ps in func, 300 ps in shift
+     - 8 ps
+   * - ``axi_clk``
+     - 1886 ps (``clk`` divided by two)
+     - 10 ns (divider bypassed)
+     - 56.6 ps in func, 300 ps in shift
+     - 8 ps
+
+The setup uncertainty is 3% of each period. In func mode ``scan_en`` is 0 and both clocks run at speed. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The clock controller of the chip divides ``axi_clk`` from ``clk`` with rising edges aligned at the pins of the block, and it bypasses the divider in shift, so the shift constraints declare ``axi_clk`` as ``clk`` divided by one.
+
+No clock is asynchronous to another, and the block contains no synchronizer. A path between the two clocks is timed over one ``clk`` period, with the uncertainty for pin skew given in Clocking.
+
+Data flow
+---------
+
+::
+
+   ing0..3 -> aligner x 4 (2 x fakeregfile_64x64 each)
+           -> write bus (4 x 128 data bits + 4 health bits, every cycle)
+           -> slice x 4: port banks 0..3 (4 x fakeram_256x64 each)
+                         maps 0 and 1 (fakeram7_256x32), grain state, calendars 0 and 1
+           -> egr0..7
+
+   top also: calendar and page counters (clk), AXI4-Lite slave (axi_clk),
+             register file and configuration bus (clk)
+
+Each ingress port carries one 128-bit word a cycle, which is 128 bit x 1.0604 GHz = 135.7 Gb/s.
+
+Calendar
+~~~~~~~~
+
+The calendar counter in the top runs positions 0 to N-1, one a cycle, with a page bit that toggles at each wrap and a running flag. ``round_start`` has no input register. The counter takes position 0 at the edge that samples the strobe, and the 380 ps input budget leaves the rest of the cycle for the next-state logic of the counter. The counter registers drive ``cal_position``, ``cal_page``, ``cal_run`` and ``cal_swap`` to the slices directly, and they also give the read address of the aligner buffers. Edge 0 of a position is the edge at which the counter takes it.
+
+Start, wrap and re-phase follow Interface, section Calendar. On a re-phase the counter takes position 0, the page bit toggles, CAL_ERRORS counts one, and a one-cycle re-phase pulse reaches the four aligners. The page that was cut short is left without its complete flag in the slices (see Page health record), so it is read as AIS by every calendar.
+
+Aligners
+~~~~~~~~
+
+Each aligner (``u_align0`` to ``u_align3``) registers its ingress port and writes each valid word, one edge after sampling it, into a 64-word circular buffer at address k mod 64, where k is the word index in the round. The buffer is a pair of ``fakeregfile_64x64`` two-port macros (``u_buffer_low`` for bits 63:0 and ``u_buffer_high`` for bits 127:64). The read address is bits 5:0 of the calendar position, taken from the counter register and sampled by the macros at edge 1. The word and its health bit are registered at edge 2 in the write-bus launch register.
+
+A hunting aligner takes a start seen in its input register when 4 <= N - c <= 56, where c is the position that the counter took at the same edge that sampled the start. The lead is then L = N - c, and it is kept in ALIGN_STATUS.LEAD. With the start sampled at edge s, word k is written at edge s + k + 1 and read at edge s + L + k + 1. The write must come before the read, so L >= 1. Word k + 64 overwrites the same address at edge s + k + 65, so L <= 63. The hardware therefore takes leads of 1 to 63 cycles, and the accepted window of 4 to 56 leaves 3 cycles at the short end and 7 at the long end. Lock, loss of lock and the outcome at egress are specified in Interface, section Ingress and alignment.
+
+Each aligner keeps two round-health bits, one for each calendar page. At lock the round is tagged with the inverse of the calendar page bit, which is the page into which the round will be written, since it is read out in the next calendar round. Each later word 0 accepted in lock toggles the tag. The bit of the current tag is set at lock and at each such word 0, and a fault clears the bit of the round in which it falls. The health bit launched with the word of position j is the bit named by the page bit of j, and it is cleared once position N-1 of that page has been launched, so a round that was not received reads bad. A re-phase clears both bits.
+
+The second bit is needed because the rounds overlap in the buffer. With a lead of L, the last L words of round R are still being read out while round R+1 arrives, and a single health bit would let a fault early in round R+1 mark the complete round R bad.
+
+Write bus
+~~~~~~~~~
+
+The launch registers drive 512 data bits (port p in bits 128p+127 to 128p) and 4 health bits to all four slices in each cycle. The spine runs north and south in the west strip of the top, up to about 380 um from the launch registers to slice 0. Each bit lands on two page macros (page 0 and page 1 of its port and half) in each slice. A slice registers the bus at its west edge at edge 3, and each port bank registers its 128 bits again beside its macros at edge 4, so the write page macros write word j at edge 5. That is the edge at which the read for position j samples the other page. The alignment comes from the aligner read address, which is taken at edge 0 like the map read, so no delay register is spent on the 512-bit bus.
+
+Port banks
+~~~~~~~~~~
+
+Port p of a slice has the bank ``u_bank<p>`` of four ``fakeram_256x64`` macros (``u_page0_low``, ``u_page0_high``, ``u_page1_low``, ``u_page1_high``, where low holds bits 63:0). In each round one page of each port is written at address j for position j, and the other page is read. The write page is the page bit of j and the read page is the other one. The page bit travels with j through the pipeline, so a re-phase changes pages for both sides at the same position.
+
+The registers beside the macros hold, for each page, the address, the enable and the write flag, and the 128-bit write data. The write page is addressed with j and enabled while the calendar runs. The read page is addressed with the granted word (calendar 0 first, calendar 1 when not in conflict) and enabled when the bank is requested. Both halves of a page take the same address in the same cycle.
+
+Maps and grain state
+~~~~~~~~~~~~~~~~~~~~
+
+Two ``fakeram7_256x32`` macros hold map 0 and map 1 (``u_map.u_map0`` and ``u_map.u_map1``). The active map is read at edge 2 with address j, and the standby map serves the configuration bus. The map word is laid out as in Interface, section Maps and swap.
+
+The grain state is held in flops, two bits per position and calendar (N x 2 x 2 = 1,024 flops at N = 256), reset to idle and written over the configuration bus. The state of position j is selected by the position registered at edge 2 and registered at edge 3. The four flops of each position are clocked through a ``tsi_clock_gate`` wrapper of their own. The gate is enabled by a configuration write to the position and by the reset, which clears the state through the gates, and its test enable is ``scan_en``. These gates are the clock gating of the block.
+
+Port conflicts and substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At edge 4 each calendar c forms a request and an out-of-range flag from its registered map entry and grain state:
+
+- req_c = run and grain_c = normal and word_c < N
+- range_c = run and grain_c = normal and word_c >= N
+- conflict = req_0 and req_1 and (port_0 = port_1) and (word_0 /= word_1)
+
+Calendar 0 is granted in a conflict. An idle or AIS grain requests nothing, so the blank entry behind it claims no bank. At the same edge each calendar gets an outcome code, in this order: idle (grain 00 or 11), AIS (grain 10), conflict idle (calendar 1 in conflict, or range_c), data. At edge 6 a data outcome becomes AIS when the health sample of its source is 0. At edge 7 the outcome selects the idle pattern, all ones or the read word. The order is that of Interface, section Egress words.
+
+CONFLICTS counts the calendars that send conflict idle at a position, saturating at 16 bits, and LAST_CONFLICT keeps the position. ``stat_conflict`` pulses for one cycle when a conflict is counted. At N = 256 an 8-bit word index cannot reach N, so the out-of-range case arises only for smaller N.
+
+Page health record
+~~~~~~~~~~~~~~~~~~
+
+Each slice keeps, for each page, one health bit per ingress port and a complete flag, all reset to 0. At edge 5, with the write of position j on write page w:
+
+- record[w][p] takes health_p when j = 0, and record[w][p] and health_p otherwise
+- complete[w] takes (j = N-1)
+
+The read for position j samples record[r][port_c] and complete[r] at edge 5, and the sample travels with the data to edge 6. The read cannot look at the record later, because the write of position 0 of the next round restarts the record of that page at edge 5 while positions N-2 and N-1 are still in the pipeline. A page that a re-phase cut short never reaches position N-1, so its complete flag stays 0 and every read of it gives AIS.
+
+The egress valid flag is set at the first position 0 whose read page had its complete flag set at edge 5, so ``egr<e>_valid`` rises with the ``egr<e>_start`` of that round and stays high until the next core reset.
+
+Map swap
+~~~~~~~~
+
+A write of 1 to SWAP.SWAP makes a swap pending in the register file. While the calendar runs, ``cal_swap`` is high for one cycle with position 0. While it is stopped, ``cal_swap`` is high in the cycle after the request, since no map is being read and no round boundary will come. Each slice registers ``cal_swap`` at edge 1 and forms the next active select as the active select xor the swap. The active select takes it at edge 2, the edge at which the map macro samples position 0, so all four slices read the new map from position 0 of the same round.
+
+The register file takes the swap as done two cycles after ``cal_swap``. SWAP.SWAP then reads 0, SWAP.ACTIVE toggles and IRQ_STATUS.SWAP_DONE is set. A map access is held in the register file while a swap is pending and is sent to the slice once the swap is done. The register file handles one access at a time, so no map access is in flight when SWAP is written. The configuration bus therefore never reaches a map macro in the cycle in which it changes between active and standby. Grain state is not swapped, and software orders its writes around the swap as given in Interface, section Maps and swap.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. Every AXI output and ``irq`` is driven from an ``axi_clk`` register, which leaves the 850 ps output budget to the chip. The slave hands each access to the register file on ``clk`` with a four-phase level handshake. The request is held with the write flag, address, write data and strobes until the acknowledge is seen, and then dropped. The acknowledge is raised with the read data and an error flag, held until the request falls, and then dropped.
+
+The register file decodes every address (Interface, section Registers), holds the control, status, interrupt, aligner and calendar registers, and reaches the slices over the configuration bus. Each slice has its own one-cycle ``cfg_req``. The write flag, the 10-bit word address and the write data are shared and held until the slice answers with a one-cycle ``cfg_done`` and its read data. One slice access is in flight at a time.
+
+Read pipeline
+-------------
+
+Edges count from edge 0 of position j. The write of position j follows the same edges, on the other page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read side, both calendars together
+     - Write side
+   * - 0
+     - counter takes position j and drives ``cal_*``
+     - aligner read address leaves the counter
+   * - 1
+     - slice west registers take position, page, run and swap
+     - aligner buffer macros sample the read address
+   * - 2
+     - active map macro samples address j, and the active select takes a swap
+     - launch registers take word j and its health bit
+   * - 3
+     - map entries and grain state of j registered
+     - slice west registers take the write bus
+   * - 4
+     - request, conflict check, bank select, and the bank registers beside the macros take the read address
+     - bank registers take the write address and data
+   * - 5
+     - read page macros sample the address, and the health sample is taken
+     - write page macros write word j, and the page health record is updated
+   * - 6
+     - page select, the two 4:1 port selects, 2 x 128 read data registered
+     -
+   * - 7
+     - substitution, and the egress registers at the east edge drive ``egr<e>_*``
+     -
+
+The read latency is 7 cycles, the same as in the former plan with ``fakeram_256x128`` pages, because both halves of a page are read with one address in one cycle. The requirement is 8 or fewer. The testbench measures the latency at the ports as given in Interface, section Calendar.
+
+At edge 5 the write of position j and the read for position j happen together, one on each page. A page is therefore complete before any read of it starts, and it is never written while it is read.
+
+Resets
+------
+
+Both resets are synchronous and active low. The block contains no reset synchronizer, so each reset must arrive synchronous to its own clock. What each reset clears, and what is kept, is specified in Interface, section Resets.
+
+``rst_n`` passes a reset pipeline of three ``clk`` stages in the top (A, B and C). Stage C is the reset of the core registers in the top. Stage B drives the ``rst_n`` port of each slice, which registers it once more, so the slices and the core of the top enter and leave reset together. Stage A leads the core reset by two ``clk`` cycles. The AXI side registers it on ``axi_clk`` and holds its ready outputs low from then on, before the core enters reset, so no address is taken into a core in reset. The AXI view of the core in reset is (not A) or (not C), registered on ``axi_clk``, so it also covers the end of the core reset.
+
+``axi_rst_n`` is registered once on ``axi_clk``, and that register resets the AXI front end. The core side registers it again on ``clk``.
+
+Either reset clears both ends of the handshake. The request is cleared by the AXI reset or by the AXI view of the core reset. The acknowledge is cleared by the core reset or by the registered AXI reset. An access that the slave had accepted and that a core reset cut off is answered with SLVERR and read data 0. A core access that ``axi_rst_n`` cut off runs to its end, including its slice access, but raises no acknowledge. The core exports an idle flag (no access in flight and the acknowledge low), registered on ``axi_clk``. The ready outputs stay low until the AXI side is out of reset and idle, the core is out of reset, and the core is idle.
+
+The minimum lengths in Interface, section Resets, are the sums of the stages that each reset must pass or clear, counted one after the other with no overlap allowed for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` must cover
+     - ``clk`` cycles
+   * - core reset pipeline, stages A, B and C
+     - 3
+   * - reset register of the slice
+     - 1
+   * - AXI view of the core reset and the ready registers, two ``axi_clk`` cycles of two ``clk`` cycles each
+     - 4
+   * - read pipeline, edges 1 to 7, flushed by the stopped calendar, since its data registers carry no reset
+     - 7
+   * - sum
+     - 15
+   * - minimum, rounded up to whole ``axi_clk`` cycles
+     - 16
+
+Sixteen consecutive ``clk`` cycles contain 8 ``axi_clk`` edges whatever the phase of the reset, where 15 may contain only 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_rst_n`` must cover
+     - ``axi_clk`` cycles
+   * - input register of ``axi_rst_n``
+     - 1
+   * - AXI front end cleared by that register
+     - 1
+   * - core register of the AXI reset and the acknowledge it clears, two ``clk`` cycles
+     - 1
+   * - core idle flag registered back on ``axi_clk``
+     - 1
+   * - minimum
+     - 4
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size
+     - Area
+     - Per slice
+     - Total
+     - Power budget
+   * - slot pages
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - 702.24 um2
+     - 16
+     - 64
+     - 1.5 mW each
+   * - maps
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0 um
+     - 351.12 um2
+     - 2
+     - 8
+     - 0.8 mW each
+   * - aligner buffers
+     - ``fakeregfile_64x64`` (two-port)
+     - 8.36 x 28.0 um
+     - 234.08 um2
+     -
+     - 8 (in the top)
+     - 1.0 mW each
+
+The block has 80 macros, against 48 in the former plan, whose 32 slot pages were ``fakeram_256x128``. Each macro sits behind a wrapper of the project (``tsi_sram_256x64``, ``tsi_sram_256x32``, ``tsi_regfile_64x64``) with the kit macro inside as ``u_macro``. For simulation the project provides behavioural models of the macros, because the models in the kit OR the written data into the array or have the wrong ports.
+
+Memory release
+~~~~~~~~~~~~~~
+
+The build copies the ASAP7 platform of the kit into the build tree and uses only that copy. The release is applied to the copy in two steps:
+
+- Every ``fakeram_256x128`` view (LEF, Liberty, GDS and Verilog) is deleted, so an instance of the withdrawn shape fails to map. A test case that instantiates it must fail to map, and a check confirms that no netlist of either level holds one.
+- The internal power tables of ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeregfile_64x64`` are dropped from the copied Liberty, and leakage is kept.
+
+The Liberty of the kit carries placeholder power of 1.345 pJ a clock edge, about 3 mW a clock pin at speed, which is two to six times the budget. The power of the release is the budget in the table above, so the sign-off configuration adds it to each instance. Power and IR drop figures rest on this budgeted SRAM power.
+
+The SRAM Liberty views are typical only (0.7 V). Timing through them carries a 10% cell derate on the macros at every corner, and the figures that rest on them are estimates. Every macro input needs 50 ps of hold at every corner.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice has 16 x 702.24 + 2 x 351.12 = 11,938 um2 of macros. At 22,000 cells and about 0.11 um2 a cell (a scan flop takes 0.36), the cells take about 2,500 um2. At the utilization of 56% (cells, taps and macros over the core), the slice needs (11,938 + 2,500) / 0.56 = about 25,800 um2, or about 300 x 86 um. The outline is fixed from the measured cell area at RTL freeze, and the estimate of 22,000 cells a slice is corrected from the first synthesis (figure to come).
+
+From west to east the slice holds an input strip (write bus, calendar and configuration registers), the four port-bank groups for ports 0 to 3, the column of the two map macros, and the read strip at the east edge (map entries, grain state, substitution and egress registers). Inputs are placed on the west edge and the egress outputs on the east edge.
+
+A group is two columns of two macros, page 0 north and page 1 south, flush with the north and south edges. The two 42.0 um macros of a column fill 84 of the 86 um. The low half is mirrored (MY) so that its pins, which are on one edge of the macro in M4, face east. It is followed by a channel of about 20 um and by the high half (R0) with its pins facing west. The channel holds the write and address registers of its port, the page select and the stage of the port selects that serves the port. A group is 2 x 16.72 + 20 = 53.4 um wide, and neighbouring groups abut on their pinless edges, so the four groups take 214 um. The map column takes 8.4 um, and the input strip, the read strip and the keep-outs share the remaining 78 um.
+
+The macros block M1 to M4 and M5 runs north and south, so the east-west wires cross the groups on M6 and are rebuffered in each channel. The 86 um height gives about 1,340 M6 tracks at the 64 nm pitch, and sparse M6 power straps over the groups leave about 1,150. The widest crossing, between groups 0 and 1, carries about 765 wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires between groups 0 and 1
+     - Count
+   * - write bus and health of ports 1 to 3
+     - 387
+   * - port-select data of both calendars
+     - 256
+   * - ``cfg_*``, ``cal_*`` and bank controls
+     - about 120
+
+That is about 67% of the tracks. The macros' M4 supply pins are reached from M5, and the M6 reduction of the global router is kept small, because the stock reduction of a quarter would leave about 860 tracks. The slice routes M1 to M6 and brings its supplies out on M6.
+
+Top
+~~~
+
+The top is about 335 x 405 um (1.2:1, taller than wide, 0.136 mm2). The four slices are stacked in one column against the east edge, slice 0 at the north, with plain channels of at most 12 um between them, so each slice drives its egress pins straight east. The column takes 4 x 86 + 3 x 12 = 380 um of the height. A west strip of about 30 um holds the four aligners beside their ingress pins, the counters and the write-bus spine, which runs north and south and enters each slice at its west edge. The 30 um strip and the 300 um slices take 330 um of the width. The AXI slave and the register file sit at the south end of the strip, beside the south-edge pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``ing<p>_*``
+   * - east
+     - ``egr<e>_*``, in front of their slices
+   * - south
+     - ``s_axi_*``, ``irq``, ``round_start``, ``rst_n``, ``axi_rst_n``, ``clk``, ``axi_clk``, ``scan_*``
+
+The top routes M1 to M7, and M8 and M9 carry the power mesh over the whole block, down to the M6 supply pins of the slices.
+
+Clocking
+--------
+
+``clk`` enters on the south edge and climbs the west strip to the registers of the top and to the clock pin of each slice on its west edge. Each slice builds a tree of its own. The top tree feeds each slice pin earlier than the top registers by the insertion delay of the slice, so that slice and top registers are clocked within 30 ps of each other. Flat timing over both levels checks this.
+
+Inside the slice, the SRAM clock pins are taken from the register tree about 60 ps ahead of the leaves that drive the macro inputs. A macro input needs 50 ps of hold, and with the 8 ps hold uncertainty the path from a bank register must take 58 ps. At FF the clock-to-output and wire of the registers beside the macros give about 30 to 60 ps, so with balanced clocks most of the 1,268 macro inputs of a slice (16 x 74 + 2 x 42) would need hold buffers. With the macro clock 60 ps early the hold slack is 30 + 60 - 58 = 32 ps at the least. The macro input paths start beside the macros and have about 600 ps of setup slack, so they give up the 60 ps without harm, and the read cycle gains them.
+
+``axi_clk`` has a small tree of its own, balanced to the arrival of the core tree at the register file. The clock gates use ``ICGx1_ASAP7_75t_L`` behind the ``tsi_clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+At integration the ``clk`` and ``axi_clk`` pins may be skewed by at most 30 ps. The constraints add these 30 ps to the setup and hold uncertainty of all paths between the two clocks in both directions, so the hold uncertainty between the clocks is 38 ps and block sign-off covers the skew that the chip may add.
+
+Timing budgets
+--------------
+
+Read cycle
+~~~~~~~~~~
+
+The read cycle from edge 5 to edge 6 is the critical path of the slice. It runs from the page macro through the page select and the two 4:1 port selects, which are built as an AND-OR with the share of each bank in its channel, and then about 220 um east to the read data registers. The figures are budgets before placement, and the split between the selects and the wire is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+   * - macro clock to output, 218 ps with the 10% derate
+     - 240 ps
+   * - page select and 4:1 port select
+     - 150 ps
+   * - about 220 um of M6 wire, rebuffered in each channel
+     - 180 ps
+   * - register setup
+     - 25 ps
+   * - setup uncertainty
+     - 28 ps
+   * - 5% OCV on cells and wires
+     - 27 ps
+   * - path
+     - about 650 ps of 943
+   * - early SRAM clock
+     - -60 ps
+   * - path with the early SRAM clock
+     - about 590 ps of 943
+
+Top ports
+~~~~~~~~~
+
+Every delay counts from the mean clock arrival at the registers. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Func, input or output delay
+     - Shift
+   * - ``ing<p>_*``, ``round_start``, ``rst_n``
+     - ``clk``
+     - input 380 ps
+     - 30% of the period
+   * - ``egr<e>_*``
+     - ``clk``
+     - output 470 ps
+     - 30% of the period
+   * - ``s_axi_*``, ``axi_rst_n``, ``irq``
+     - ``axi_clk``
+     - input and output 850 ps
+     - 30% of the period
+   * - ``scan_*``
+     - ``clk``, and ``axi_clk`` for chain 8
+     - input and output 470 ps
+     - 30% of the period
+
+The minimum input and output delays are 0. ``scan_en`` is held at 0 by case analysis in func and at 1 in shift.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice budgets are set so that each top path through a slice pin fits in one cycle with flat timing. An input of the slice comes from a top register up to a few hundred um away, so its input delay is large, and the slice keeps its input registers at its west edge. An egress output carries the 470 ps output delay of the top plus the short wire from the east edge of the slice to the top pins.
+
+The figures are entered here from the slice constraints when the flow fixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Func, input or output delay
+   * - ``cal_*``, ``wbus_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+     - input, figure from the flow
+   * - ``egr0_*``, ``egr1_*``
+     - output, figure from the flow
+   * - ``cfg_rdata``, ``cfg_done``, ``stat_conflict``
+     - output, figure from the flow
+   * - ``scan_*``
+     - figure from the flow
+
+Power, IR drop and threshold voltage
+------------------------------------
+
+The SRAMs take 110.4 mW by budget (64 x 1.5 + 8 x 0.8 + 8 x 1.0 mW), of which a slice holds 25.6 mW and the top 8 mW. The logic is estimated near 100 mW at the typical corner, so the block takes about 210 mW, or about 1.6 W/mm2 over its 0.136 mm2.
+
+Static IR drop is at most 3% per rail in all. The drops of the two levels add, so the limit is shared: 2.3% for the top mesh down to the slice pins and 0.7% inside a slice. The figures rest on the budgeted SRAM power.
+
+LVT is used for most cells, for the flops and for the clock tree. SLVT is allowed for at most 25% of the cells of each level.
+
+Test
+----
+
+The block has full scan. The resets are synchronous, so no reset bypass is needed. Each slice has eight chains. Top chain k (0 to 7) runs from ``scan_in[k]`` through chain k of slices 0, 1, 2 and 3 and then through the ``clk`` registers of the top to ``scan_out[k]``. Chain 8 holds the ``axi_clk`` registers alone, so no chain changes clock. Shift runs at 100 MHz with both clocks at 10 ns, as given in Clocks and modes.
