@@ -51,7 +51,7 @@ Ports and power
    * - south
      - ``s_axi_*``, ``irq``, ``round_start``, ``rst_n``, ``axi_rst_n``, ``clk``, ``axi_clk``, ``scan_en``, ``scan_in``, ``scan_out``
 
-``irq`` is a level on ``axi_clk``. ``scan_en`` must be held at 0 in function mode.
+``irq`` is a level on ``axi_clk``.
 
 VDD and VSS are brought out on the M9 power mesh of the block. The static IR drop limit of 3% per rail is counted from these pins, 2.3% in the top mesh and 0.7% inside a slice, so the drop in the chip grid down to the block pins is outside it. The power estimate is given in Specification, section Power, IR drop and threshold voltage. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
 
@@ -98,10 +98,15 @@ The Makefile of the repository builds these views from a checkout and the instal
 
 The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view (``scripts/memory_release.py --kit KIT --out FOLDER`` writes the released platform to ``FOLDER/asap7``). The script deletes the ``fakeram_256x128`` views, so an instance of the withdrawn shape fails to map, and drops the placeholder power from the SRAM Liberty of the kit. ``scripts/check_no_256x128.py`` fails on any instance of the withdrawn shape in a netlist and can be run on the chip netlist. Timing through the SRAMs in the hand-off Liberty rests on typical-only SRAM views with a 10% derate and is an estimate.
 
+Scan test
+---------
+
+``scan_en`` must be held at 0 in function mode and at 1 in shift, with both clocks at 10 ns and the divider bypassed. The block has nine chains. Chains 0 to 7 run on ``clk`` from ``scan_in[k]`` to ``scan_out[k]`` through the four slices and then the top, and chain 8 holds the ``axi_clk`` registers alone. The resets are synchronous, so the test controller needs no reset bypass.
+
 Connecting a grain
 ------------------
 
-A connection sends word w of ingress port p at position j of egress stream e, which is calendar c = e mod 2 of slice s = e/2. Map and grain words are written whole, so each write keeps the half of the word that belongs to the other calendar as it was.
+A connection sends word w of ingress port p at position j of egress stream e, which is calendar c = e mod 2 of slice s = e/2. Map and grain words are written whole, so each write keeps the half of the word that belongs to the other calendar as it was. Software reads the word first or keeps a copy of both maps.
 
 #. Check that the other calendar of slice s at position j does not name port p with a word other than w, unless its grain is idle or AIS. Otherwise calendar c would lose the conflict and send idle.
 #. Read SWAP until SWAP.SWAP is 0. A map write issued while a swap is pending is held for up to one round, and the slave takes no other access meanwhile.
@@ -111,7 +116,7 @@ A connection sends word w of ingress port p at position j of egress stream e, wh
 #. Write GRAIN[j] of slice s with calendar c's field set to normal (01). The grain carries data from its next read.
 #. Write the same MAP[j] word again. It now reaches the new standby map, which was the active map before the swap, so both maps hold the connection for the next change.
 
-Several connections, in any slices, can share one swap, with steps 3, 6 and 7 repeated for each. A multicast is a set of connections that name the same port and word. After power-up the map contents are arbitrary. Before the first grain is enabled, the standby map is written whole, swapped in, and the new standby map is written whole as well.
+Several connections, in any slices, can share one swap, with steps 1, 3, 6 and 7 repeated for each. A multicast is a set of connections that name the same port and word. After power-up the map contents are arbitrary. Before the first grain is enabled, the standby map is written whole, swapped in, and the new standby map is written whole as well.
 
 Disconnecting a grain
 ---------------------
