@@ -19,6 +19,8 @@ module tsi_slice_config (
   logic        map_window;
   logic        grain_window;
   logic        pending;
+  logic [31:0] counter_value;
+  logic [31:0] grain_value;
   logic [31:0] read_value;
 
   // address decode
@@ -43,14 +45,9 @@ module tsi_slice_config (
 
   // read data
   // the address is still held, so it selects the source one edge after the access
-  always_comb begin
-    if (config_address_1[9])
-      read_value = config_address_1[0] ? {conflict_seen, 23'd0, conflict_position} : {16'd0, conflict_count};
-    else if (config_address_1[8])
-      read_value = {14'd0, grain_read_data[3:2], 14'd0, grain_read_data[1:0]};
-    else
-      read_value = map_read_data;
-  end
+  assign counter_value = config_address_1[0] ? {conflict_seen, 23'd0, conflict_position} : {16'd0, conflict_count};
+  assign grain_value = {14'd0, grain_read_data[3:2], 14'd0, grain_read_data[1:0]};
+  assign read_value = config_address_1[9] ? counter_value : (config_address_1[8] ? grain_value : map_read_data);
 
   always_ff @(posedge clk)
     cfg_rdata <= read_value;

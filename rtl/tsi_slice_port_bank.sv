@@ -35,10 +35,10 @@ module tsi_slice_port_bank (
   end
 
   // read page select, one hot for each calendar
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      for (int q = 0; q < 2; q++)
-        select[c][q] <= read_select[c] & ~write[q];
+  for (genvar c = 0; c < 2; c++) begin : g_select
+    always_ff @(posedge clk) begin
+      select[c][0] <= read_select[c] & ~write[0];
+      select[c][1] <= read_select[c] & ~write[1];
     end
   end
 
