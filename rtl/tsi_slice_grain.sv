@@ -18,7 +18,7 @@ module tsi_slice_grain #(
   // reset writes idle through every gate at once
   assign next_state = reset_n ? config_data : 4'b0000;
 
-  // one gate for the four bits of each position, so no flop needs a hold mux
+  // each position has its own gate, which spares a hold mux on every flop
   for (genvar j = 0; j < CAL_POSITIONS; j++) begin : g_position
     logic       enable;
     logic       gated_clk;

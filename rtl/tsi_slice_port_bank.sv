@@ -79,7 +79,7 @@ module tsi_slice_port_bank (
   );
 
   // this bank's share of the port select
-  // page and port select fold into one AND-OR level, so the read cycle stays two gates deep here
+  // the page select is folded into the same AND-OR to keep the read cycle, the critical path, shallow
   for (genvar c = 0; c < 2; c++) begin : g_calendar
     assign read_share[c] = ({128{select[c][0]}} & read_data[0]) | ({128{select[c][1]}} & read_data[1]);
   end
