@@ -103,9 +103,9 @@ module tsi_top #(
   logic [127:0] cfg_rdata;
   logic [3:0]   cfg_done;
   logic [3:0]   stat_conflict;
-  logic [7:0]   chain_0;
-  logic [7:0]   chain_1;
-  logic [7:0]   chain_2;
+  logic [7:0]   slice0_scan_out;
+  logic [7:0]   slice1_scan_out;
+  logic [7:0]   slice2_scan_out;
 
   // core reset pipeline
   tsi_reset u_reset (
@@ -310,7 +310,7 @@ module tsi_top #(
     .rst_n(stage_b_n),
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
-    .scan_out(chain_0),
+    .scan_out(slice0_scan_out),
     .cal_position(cal_position),
     .cal_page(cal_page),
     .cal_run(cal_run),
@@ -336,8 +336,8 @@ module tsi_top #(
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
-    .scan_in(chain_0),
-    .scan_out(chain_1),
+    .scan_in(slice0_scan_out),
+    .scan_out(slice1_scan_out),
     .cal_position(cal_position),
     .cal_page(cal_page),
     .cal_run(cal_run),
@@ -363,8 +363,8 @@ module tsi_top #(
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
-    .scan_in(chain_1),
-    .scan_out(chain_2),
+    .scan_in(slice1_scan_out),
+    .scan_out(slice2_scan_out),
     .cal_position(cal_position),
     .cal_page(cal_page),
     .cal_run(cal_run),
@@ -390,7 +390,7 @@ module tsi_top #(
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
-    .scan_in(chain_2),
+    .scan_in(slice2_scan_out),
     .scan_out(scan_out[7:0]),
     .cal_position(cal_position),
     .cal_page(cal_page),
