@@ -92,7 +92,7 @@ module tsi_aligner #(
   end
 
   // round health, one bit per calendar page
-  // a missing word 0 belongs to the next round, so it leaves the finished round good
+  // a missing word 0 belongs to the next round and leaves the finished round good
   always_ff @(posedge clk) begin
     if (!reset_n || rephase) begin
       round_good <= 2'b00;

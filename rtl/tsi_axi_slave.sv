@@ -125,7 +125,7 @@ module tsi_axi_slave (
   end
 
   // response
-  // an acknowledge that meets the core reset still carries a finished access, so it wins
+  // an acknowledge that meets the core reset still carries a finished access and wins
   always_ff @(posedge axi_clk) begin
     if (state == BUSY) begin
       slave_error <= acknowledge ? response_error : 1'b1;

@@ -25,11 +25,11 @@ module tsi_calendar #(
 
   logic take_zero;
 
-  // round_start has no input register, so it reaches the counter through this term alone
+  // round_start has no input register and reaches the counter through this term alone
   assign take_zero = round_start | (running & last_position);
 
   // position counter
-  // last_position and lead_window describe the position taken at the same edge, so they are decoded one position early
+  // last_position and lead_window are decoded one position early, because they describe the position taken at the same edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       position <= 8'd0;
