@@ -1,5 +1,8 @@
 module tsi_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tsi_model_pkg::*;
 
   localparam int TIMEOUT = 1200;
@@ -866,6 +869,7 @@ module tsi_tb;
     end
     axi_rst_n = 1'b1;
     axi_abort = 0;
+    wait_axi_edge();
   endtask
 
   task automatic wait_core_running();
@@ -881,6 +885,15 @@ module tsi_tb;
     rst_n = 1'b1;
     wait_core_running();
     wait_cycles(4);
+  endtask
+
+  // rst_n sampled high at edge q: a strobe at q+2 falls in the reset, and one at q+3 starts the calendar
+  task automatic core_reset_then_strobe(int after_release);
+    core_reset_pulse(16);
+    wait_cycles(after_release - 1);
+    cal_request = 1;
+    cal_auto = 1;
+    @(cycle_done);
   endtask
 
   task automatic start_calendar();
@@ -1645,6 +1658,31 @@ module tsi_tb;
       expect_read(ADDR_SWAP, 32'h0, "SWAP after rst_n alone following a swap");
     end
 
+    // the core runs from edge q+3 after rst_n is sampled high at q, so a strobe at q+2 is lost and one at q+3 starts it
+    core_reset_then_strobe(2);
+    wait_cycles(40);
+    if (model.running)
+      bench_fail(cycle, "bench: a strobe at q+2 started the model calendar");
+    expect_read(ADDR_CAL_STATUS, 32'h0, "CAL_STATUS after a strobe at q+2");
+    cal_auto = 0;
+    core_reset_then_strobe(3);
+    wait_cycles(40);
+    reg_read(ADDR_CAL_STATUS, value);
+
+    // two strobes on consecutive edges at the start: one start and one re-phase
+    cal_auto = 0;
+    core_reset_pulse(16);
+    wait_core_running();
+    cal_request = 1;
+    @(cycle_done);
+    cal_request = 1;
+    cal_auto = 1;
+    wait_cycles(20);
+    expect_read(ADDR_CAL_ERRORS, 32'h1, "CAL_ERRORS after two strobes at the start");
+    cal_auto = 0;
+    core_reset_pulse(16);
+    wait_core_running();
+
     // rst_n alone while a map write waits for a swap: SLVERR, and the map is not written
     for (int s = 0; s < SLICES; s++)
       reg_write(map_address(s, 64), random_entry());
@@ -1821,7 +1859,7 @@ module tsi_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d checks failed", fail_count);
-    $finish;
+    $finish(0);
   end
 
 endmodule
