@@ -1,0 +1,182 @@
+TSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TSI_ROOT FLOW_HOME NUM_CORES
+
+PLATFORM_COPY := $(TSI_ROOT)/build/platform
+export PLATFORM_DIR := $(PLATFORM_COPY)/asap7
+
+# DFFHQx4 has no scan twin; the platform sets this list itself, so it goes on make's command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# rewrite the stamp $@ only when the hash of the files $(1) and the words $(2) changes
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+ifeq ($(LEVEL),)
+
+LEVEL_MAKE = $(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)"
+
+.PHONY: platform test-release check-release slice-synth slice-place slice top-synth top-place ci-slice \
+  slice-abstract slice-check top-check slice-early top-early
+
+# memory release
+# the kit is judged by its listing of names, sizes and dates
+$(PLATFORM_COPY)/release.stamp: FORCE
+	$(call stamp,$(TSI_ROOT)/scripts/memory_release.py,$(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%P %s %T@ ' | sha256sum))
+
+$(PLATFORM_COPY)/asap7.sha256: $(PLATFORM_COPY)/release.stamp
+	python3 $(TSI_ROOT)/scripts/memory_release.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_COPY)
+
+platform: $(PLATFORM_COPY)/asap7.sha256
+
+test-release: platform
+	bash $(TSI_ROOT)/tests/cases/fakeram_256x128/map.sh $(PLATFORM_DIR)
+
+check-release: slice-synth
+	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(wildcard $(TSI_ROOT)/build/tsi_slice/1_synth.v $(TSI_ROOT)/build/tsi_slice/4_place.v \
+	  $(TSI_ROOT)/build/tsi_top/1_synth.v $(TSI_ROOT)/build/tsi_top/4_place.v)
+
+# slice
+slice-synth: platform
+	$(LEVEL_MAKE) LEVEL=tsi_slice synth
+
+slice-place: platform
+	$(LEVEL_MAKE) LEVEL=tsi_slice place
+
+slice-abstract: platform
+	$(LEVEL_MAKE) LEVEL=tsi_slice abstract
+
+slice: slice-place slice-abstract slice-check
+
+slice-check: slice-place
+	$(LEVEL_MAKE) LEVEL=tsi_slice check
+
+slice-early: slice-place
+	signoff run $(TSI_ROOT)/signoff/tsi_slice.toml --early $(TSI_ROOT)/build/tsi_slice/4_place.odb
+
+# top
+top-synth: slice-abstract
+	$(LEVEL_MAKE) LEVEL=tsi_top synth
+
+top-place: slice-abstract
+	$(LEVEL_MAKE) LEVEL=tsi_top place
+
+top: top-place top-check
+
+top-check: top-place
+	$(LEVEL_MAKE) LEVEL=tsi_top check
+
+top-early: top-place
+	signoff run $(TSI_ROOT)/signoff/tsi_top.toml --early $(TSI_ROOT)/build/tsi_top/4_place.odb
+
+# clean slice build through global placement, with the landing checks
+ci-slice:
+	rm -rf $(TSI_ROOT)/build/tsi_slice $(PLATFORM_COPY)
+	$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk test-release
+	$(LEVEL_MAKE) LEVEL=tsi_slice ci
+
+else
+
+include $(TSI_ROOT)/flow/$(LEVEL)/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+B := $(TSI_ROOT)/build/$(LEVEL)
+ORFS_RESULTS := $(B)/orfs/results/asap7/$(DESIGN_NAME)/base
+export LEVEL_DIR := $(B)
+export FLOW_SCRIPTS := $(TSI_ROOT)/flow/scripts
+export NETLIST := $(B)/1_synth.v
+export DRIVER_LIB_FILE := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+LEVEL_CONFIG := $(TSI_ROOT)/flow/$(LEVEL)/config.mk
+COMMON_TCL := $(FLOW_SCRIPTS)/load.tcl
+
+LEVEL_SHORT := $(patsubst tsi_%,%,$(LEVEL))
+
+# openroad on script $(1), logging to $(2), with the environment words $(3)
+OPENROAD_RUN = @mkdir -p $(B)/logs && echo "openroad $(notdir $(1)) -> $(B)/logs/$(2).log" && \
+  $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > /dev/null 2>&1 || \
+  { tail -20 $(B)/logs/$(2).log; echo "stage $(2) failed"; exit 1; }
+
+.PHONY: synth place abstract check ci
+
+synth: $(B)/1_synth.v
+place: $(B)/4_place.odb $(B)/reports/4_place.rpt
+
+# synthesis by ORFS; it judges by dates, so a changed stamp starts it from an empty folder
+$(B)/synth.stamp: FORCE
+	$(call stamp,$(VERILOG_FILES) $(LEVEL_CONFIG) $(SDC_FILE) $(PLATFORM_COPY)/asap7.sha256 $(SYNTH_EXTRA_INPUTS),$(DONT_USE_CELLS))
+
+$(B)/1_synth.v: $(B)/synth.stamp
+	rm -rf $(B)/orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LEVEL_CONFIG) WORK_HOME=$(B)/orfs \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  $(ORFS_RESULTS)/1_2_yosys.v > $(B)/synth.log 2>&1 || { tail -30 $(B)/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(B)/orfs/reports/asap7/$(DESIGN_NAME)/base/synth_stat.txt $(B)/synth_stat.txt
+	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $@
+
+# scan swap
+$(B)/2_1_scan.stamp: $(B)/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/scan_swap.tcl $(COMMON_TCL) $(LEVEL_CONFIG))
+
+$(B)/2_1_scan.odb: $(B)/2_1_scan.stamp
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/scan_swap.tcl,2_1_scan)
+
+# floorplan
+$(B)/2_floorplan.stamp: $(B)/2_1_scan.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/floorplan_$(LEVEL_SHORT).tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(FLOORPLAN_EXTRA_INPUTS))
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/floorplan_$(LEVEL_SHORT).tcl,2_floorplan)
+
+# power grid
+$(B)/3_pdn.stamp: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/pdn_$(LEVEL_SHORT).tcl $(COMMON_TCL) $(LEVEL_CONFIG))
+
+$(B)/3_pdn.odb: $(B)/3_pdn.stamp
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/pdn_$(LEVEL_SHORT).tcl,3_pdn)
+
+# global placement and chain stitching
+$(B)/4_1_global.stamp: $(B)/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/zones.tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(SDC_FILE))
+
+$(B)/4_1_global.odb: $(B)/4_1_global.stamp
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/global_place.tcl,4_1_global)
+
+# repair and detailed placement
+$(B)/4_place.stamp: $(B)/4_1_global.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/place.tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(SDC_FILE))
+
+$(B)/4_place.odb: $(B)/4_place.stamp
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/place.tcl,4_place)
+
+$(B)/reports/4_place.rpt: $(B)/4_place.odb $(FLOW_SCRIPTS)/reports.tcl
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/reports.tcl,reports)
+
+# abstract of the placed slice, one session for each corner
+abstract: $(B)/abstract/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(DESIGN_NAME)_$(corner).lib)
+
+$(B)/abstract/$(DESIGN_NAME).lef: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_lef)
+
+$(B)/abstract/$(DESIGN_NAME)_%.lib: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_$*,ABSTRACT_CORNER=$*)
+
+# landing checks on the placed design
+check: $(B)/4_place.odb
+	openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/check_floorplan.log \
+	  $(TSI_ROOT)/scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(B)/logs/check_floorplan.log; exit $$status
+
+ci: $(B)/4_1_global.odb
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/flow_checks.tcl,flow_checks,CHECK_STAGE=4_1_global)
+	@grep -E '^(PASS|FAIL)' $(B)/logs/flow_checks.log
+	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(NETLIST)
+
+endif

@@ -1,0 +1,140 @@
+set block [ord::get_db_block]
+
+# the port that clocks a pin, traced back through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set next $term
+      }
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# the net that a driver (input port or output pin) drives, made if missing
+proc driven_net {driver} {
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    if {[catch {$driver getInst} inst]} {
+      set name [$driver getName]
+    } else {
+      set name "scan_[$inst getName]_[[$driver getMTerm] getName]"
+    }
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $driver connect $net
+  }
+  return $net
+}
+
+# moves a load onto the driver's net; a tie cell left without loads goes away
+proc link {driver load} {
+  set old [$load getNet]
+  set net [driven_net $driver]
+  if {$old eq $net} return
+  if {$old ne "NULL"} {
+    $load disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      set loads 0
+      set tie "NULL"
+      foreach term [$old getITerms] {
+        if {[$term isOutputSignal]} {
+          set tie [$term getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0 && $tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $load connect $net
+}
+
+# flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    utl::error FLW 30 "no clock port found for [$inst getName]"
+  }
+  dict lappend domains $root $inst
+}
+
+# hardened blocks in each clk chain, north to south
+set blocks {}
+if {$::env(SCAN_BLOCK_MASTER) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_BLOCK_MASTER)} {
+      lappend blocks [list [lindex [$inst getLocation] 1] $inst]
+    }
+  }
+  set blocks [lmap entry [lsort -integer -decreasing -index 0 $blocks] {lindex $entry 1}]
+}
+
+# horizontal bands, each chain running east along the upper half of its band and back west along the lower
+set first_chain 0
+set stitched 0
+foreach {clock count} $::env(SCAN_DOMAINS) {
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 31 "no flops on $clock"
+  }
+  set flops [lsort -integer -index 0 [lmap inst [dict get $domains $clock] {
+    list [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0] $inst
+  }]]
+  set total [llength $flops]
+  for {set band 0} {$band < $count} {incr band} {
+    set chain [expr {$first_chain + $band}]
+    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set order [concat \
+      [lsort -integer -increasing -index 1 [lrange $members $half end]] \
+      [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]]
+
+    set driver [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$driver eq "NULL" || $output eq "NULL"} {
+      utl::error FLW 32 "no scan ports for chain $chain"
+    }
+    if {$clock eq "clk"} {
+      foreach inst $blocks {
+        link $driver [$inst findITerm "scan_in\[$band\]"]
+        set driver [$inst findITerm "scan_out\[$band\]"]
+      }
+    }
+    foreach entry $order {
+      set inst [lindex $entry 2]
+      link $driver [$inst findITerm SI]
+      set driver [$inst findITerm QN]
+      incr stitched
+    }
+    link $driver $output
+    utl::info FLW 33 "chain $chain on $clock: [llength $order] flops, [expr {$clock eq "clk" ? [llength $blocks] : 0}] blocks"
+  }
+  incr first_chain $count
+}
+
+set total_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+if {$stitched != $total_flops} {
+  utl::error FLW 34 "$stitched of $total_flops flops stitched"
+}
