@@ -162,7 +162,7 @@ Calendar
 
 The calendar counter runs positions 0 to N-1, one a cycle, and toggles the page bit at each wrap. Edge 0 of a position is the clock edge at which the counter takes it.
 
-- After reset the calendar is stopped. The first ``round_start`` sampled high starts it: the counter takes position 0 at the same edge that samples the strobe.
+- After reset the calendar is stopped with the page bit at 0. The first ``round_start`` sampled high starts it: the counter takes position 0 at the same edge that samples the strobe, and the page bit stays 0 for the first round.
 - A ``round_start`` sampled at the edge where the counter takes position 0 anyway (it held N-1) changes nothing. A missing strobe changes nothing, and the counter runs on.
 - A ``round_start`` sampled at any other edge while the calendar runs is a re-phase. The counter takes position 0 and the page bit toggles, exactly as at a wrap. CAL_ERRORS counts one and IRQ_STATUS.CAL_ERROR is set. Every aligner drops lock and hunts. The page that was cut short is never read as good. Two strobes on consecutive edges make one start (or wrap) and one re-phase.
 
@@ -249,7 +249,7 @@ Register access
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It accepts a read by raising ``s_axi_arready`` for one cycle. When the slave is idle and both a write (both valids) and a read are pending, the write is taken first. A new address is accepted only after the response of the last one has been taken. Ready is raised only in answer to a valid that is already high, one or more cycles later.
 
-A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes nothing. Elsewhere a partial write changes only the bytes whose strobe is set. Writes to read-only fields are ignored.
+A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set. Writes to read-only fields are ignored.
 
 Registers
 ---------

@@ -43,9 +43,10 @@ module tsi_calendar #(
       rephase <= running & round_start & ~last_position;
       last_position <= running & ~take_zero & (position == BEFORE_LAST);
       lead_window <= running & ~take_zero & (position >= WINDOW_FIRST) & (position <= WINDOW_LAST);
+      // the start of the calendar keeps page 0, every wrap and re-phase toggles it
       if (take_zero) begin
         position <= 8'd0;
-        page <= ~page;
+        page <= page ^ running;
       end else if (running) begin
         position <= position + 8'd1;
       end
