@@ -953,6 +953,11 @@ package tsi_model_pkg;
           text = $sformatf("write to %s cut off by a core reset: seen response %02b", reg_name(access_reg), response);
         else if (response == RESP_OKAY && access_reg.kind == REG_MAP)
           write_map(access_reg.slice, access_target, access_reg.index, access_data);
+        else if (access_reg.kind == REG_MAP && expected == RESP_OKAY) begin
+          // a map write cut off by a core reset may already have reached its word
+          map_alt[access_reg.slice][access_target][access_reg.index] = access_data & MAP_MASK;
+          map_alt_valid[access_reg.slice][access_target][access_reg.index] = 1;
+        end
         return text;
       end
       if (response != expected)
@@ -960,6 +965,8 @@ package tsi_model_pkg;
           expected == RESP_OKAY ? "OKAY" : "SLVERR", response);
       if (access_reg.kind == REG_MAP && swap_pending)
         text = $sformatf("write to %s answered while a swap is pending", reg_name(access_reg));
+      else if (access_waits_swap && now - access_accept > N + 64)
+        text = $sformatf("write to %s held by a swap for %0d cycles, more than a round", reg_name(access_reg), now - access_accept);
       if (response == RESP_OKAY)
         apply_write(access_reg, access_data, access_strobe, access_accept);
       return text;
@@ -988,6 +995,8 @@ package tsi_model_pkg;
         return $sformatf("read of %s: expected OKAY, %s", reg_name(access_reg), seen_text);
       if (access_reg.kind == REG_MAP && swap_pending)
         return $sformatf("read of %s answered while a swap is pending", reg_name(access_reg));
+      if (access_waits_swap && now - access_accept > N + 64)
+        return $sformatf("read of %s held by a swap for %0d cycles, more than a round", reg_name(access_reg), now - access_accept);
 
       case (access_reg.kind)
         REG_ID, REG_CONFIG, REG_GRAIN: begin
@@ -998,11 +1007,11 @@ package tsi_model_pkg;
         REG_MAP: begin
           if ((data & ~MAP_MASK) != 0)
             return $sformatf("read of %s: reserved bits set, %s", reg_name(access_reg), seen_text);
-          if (access_value_known && data == access_value)
+          if (!access_value_known)
+            return "";
+          if (data == access_value)
             return "";
           if (access_value_alt_valid && data == access_value_alt)
-            return "";
-          if (!access_value_known && !access_value_alt_valid)
             return "";
           return $sformatf("read of %s: expected %08h%s, %s", reg_name(access_reg), access_value,
             access_value_alt_valid ? $sformatf(" or %08h", access_value_alt) : "", seen_text);

@@ -203,6 +203,7 @@ module tsi_tb;
   longint measure_rounds;
   bit measure_latency;
   bit trace;
+  int access_cycles;
 
   // clocks: axi_clk is clk divided by two with rising edges aligned
 
@@ -292,6 +293,7 @@ module tsi_tb;
     measure_rounds = 0;
     measure_latency = 0;
     trace = $test$plusargs("trace");
+    access_cycles = 16;
     for (int e = 0; e < STREAMS; e++)
       previous_start[e] = 0;
     for (int p = 0; p < PORTS; p++)
@@ -756,7 +758,11 @@ module tsi_tb;
     logic [1:0] response;
     logic [31:0] read_data;
     bit aborted;
+    longint begin_cycle;
+    begin_cycle = cycle;
     axi_access(1, address, data, 4'hF, 0, 0, 0, response, read_data, aborted);
+    if (!aborted)
+      access_cycles = int'(cycle - begin_cycle);
   endtask
 
   task automatic reg_write_strobe(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
@@ -824,11 +830,25 @@ module tsi_tb;
     reg_write(grain_address(s, j), grain_word(state0, state1));
   endtask
 
+  // the same write timed so that the read of its position follows the response by a few cycles
+  task automatic write_grain_tight(int s, int j, logic [1:0] state0, logic [1:0] state1);
+    while (!(distance_ahead(j) - access_cycles - 6 inside {0, 1}) || cycle % 2 != 0)
+      @(cycle_done);
+    reg_write(grain_address(s, j), grain_word(state0, state1));
+  endtask
+
   // a swap request waits for a position well inside the round
   task automatic request_swap();
     if (model.running)
       while (!(model.position >= 16 && model.position <= N - 96))
         @(cycle_done);
+    reg_write(ADDR_SWAP, 32'h1);
+  endtask
+
+  // a swap request answered a few cycles before the round boundary
+  task automatic request_swap_late();
+    while (!(distance_ahead(0) - access_cycles - 14 inside {0, 1}) || cycle % 2 != 0)
+      @(cycle_done);
     reg_write(ADDR_SWAP, 32'h1);
   endtask
 
@@ -1166,6 +1186,24 @@ module tsi_tb;
       bench_fail(cycle, "irq high after SWAP_DONE was cleared");
     wait_rounds(2);
 
+    // a swap requested a few cycles before the boundary still takes it
+    foreach (positions[i])
+      for (int s = 0; s < SLICES; s++)
+        reg_write(map_address(s, positions[i]), swap_entry_a(s, positions[i]));
+    reg_write(map_address(1, Q), entry_word(3, 99, 0, 0));
+    // a write to the read-only ID register sets the access time that the late request counts on
+    reg_write(ADDR_ID, 32'h0);
+    request_swap_late();
+    wait_swap_done();
+    wait_rounds(2);
+    foreach (positions[i])
+      for (int s = 0; s < SLICES; s++)
+        reg_write(map_address(s, positions[i]), swap_entry_b(s, positions[i]));
+    reg_write(map_address(1, Q), entry_word(3, 99, 0, 0));
+    request_swap();
+    wait_swap_done();
+    wait_rounds(1);
+
     // writes that request no swap
     reg_write(ADDR_SWAP, 32'h0);
     reg_write_strobe(ADDR_SWAP, 32'h1, 4'b1110);
@@ -1429,6 +1467,12 @@ module tsi_tb;
           write_grain(s, positions[i], 2'((i + s + step) % 4), 2'((i + s + step + 1) % 4));
       wait_rounds(1);
     end
+
+    // writes answered just before the read of their position take effect at that read
+    reg_write(grain_address(0, 0), grain_word(GRAIN_IDLE, GRAIN_IDLE));
+    foreach (positions[i])
+      write_grain_tight(3 * (i % 2), positions[i], 2'(i % 4), GRAIN_NORMAL);
+    wait_rounds(1);
 
     // after a core reset, a strobe that cuts the first round keeps valid low for one more round
     stop_ingress();
