@@ -13,10 +13,10 @@ package tsi_model_pkg;
   localparam int COUNTER_MAX = 65535;
 
   // status registers may trail the edge that causes them by this many cycles
-  localparam int LAG = 8;
+  localparam longint LAG = 8;
 
-  // a swap while the calendar is stopped completes within this many cycles of its response
-  localparam int SETTLE = 16;
+  // a swap with the calendar stopped completes within this many cycles of its response
+  localparam longint SETTLE = 16;
 
   localparam logic [127:0] IDLE_WORD = {16{8'h66}};
   localparam logic [127:0] AIS_WORD = {128{1'b1}};
@@ -71,7 +71,7 @@ package tsi_model_pkg;
     int index;
   } reg_t;
 
-  // counters by number: calendar errors, losses of ports 0 to 3, conflicts of slices 0 to 3
+  // counter numbers
   localparam int COUNTER_CAL = 0;
   localparam int COUNTER_LOSS = 1;
   localparam int COUNTER_CONFLICT = 1 + PORTS;
@@ -272,7 +272,7 @@ package tsi_model_pkg;
     longint round_count;
     longint position_time [N];
 
-    // pages, aligners and the rounds they received
+    // pages, aligners and rounds
     bit page_whole [2];
     int page_record [2][PORTS];
     longint page_round [2];
@@ -313,7 +313,7 @@ package tsi_model_pkg;
     bit last_conflict_alt_valid [SLICES];
     longint last_conflict_time [SLICES];
 
-    // egress pipeline, one entry an edge
+    // egress pipeline
     bit pipe_valid [8][STREAMS];
     bit pipe_start [8][STREAMS];
     logic [127:0] pipe_data [8][STREAMS];
@@ -325,7 +325,7 @@ package tsi_model_pkg;
 
     status_t history [HISTORY];
 
-    // the access in flight, for the timing guards and the read window
+    // access in flight
     bit access_open;
     reg_t access_reg;
     bit access_write;
@@ -502,13 +502,13 @@ package tsi_model_pkg;
       swap_pending = 0;
       set_irq(IRQ_SWAP_DONE);
       if (access_open && access_reg.kind == REG_MAP) begin
-        access_target = !active;
+        access_target = int'(!active);
         if (!access_write)
           capture_read_value();
       end
     endfunction
 
-    // several locks can aim at one round after a fault, and the newest one wrote the page
+    // after a fault several locks can aim at one round, and the newest one wrote the page
     function int find_record(int p, longint target);
       for (int k = 1; k <= RECORDS; k++) begin
         int i;
@@ -622,7 +622,7 @@ package tsi_model_pkg;
           fault = 1;
         end else begin
           if (word_index[p] == 0)
-            current_record[p] = new_record(p, now + lead[p]);
+            current_record[p] = new_record(p, now + longint'(lead[p]));
           record_word[p][current_record[p]][word_index[p]] = in_data[p];
           word_index[p]++;
           if (word_index[p] == N) begin
@@ -635,7 +635,7 @@ package tsi_model_pkg;
         if (position != 0 && N - position >= LEAD_MIN && N - position <= LEAD_MAX) begin
           locked[p] = 1;
           lead[p] = N - position;
-          current_record[p] = new_record(p, now + lead[p]);
+          current_record[p] = new_record(p, now + longint'(lead[p]));
           record_word[p][current_record[p]][0] = in_data[p];
           word_index[p] = 1;
         end
@@ -646,7 +646,7 @@ package tsi_model_pkg;
       int slot;
       int read_page;
       slot = int'(now % 8);
-      read_page = !page;
+      read_page = int'(!page);
       for (int e = 0; e < STREAMS; e++) begin
         out_valid[e] = pipe_valid[(slot + 1) % 8][e];
         out_start[e] = pipe_start[(slot + 1) % 8][e];
@@ -719,7 +719,7 @@ package tsi_model_pkg;
       end
     endfunction
 
-    // timing guards: the bench must keep grain writes and swap requests away from the reads they change
+    // the bench must keep grain writes and swap requests clear of the reads they change
 
     function void check_guards();
       if (guard_kind == REG_NONE || now > guard_until || !running)
@@ -764,10 +764,10 @@ package tsi_model_pkg;
     endfunction
 
     function void store_history();
-      history[int'(now % HISTORY)] = snapshot();
+      history[int'(now % longint'(HISTORY))] = snapshot();
     endfunction
 
-    // irq is high while an enabled status bit is set; returns 0, 1, or 2 when the model is unsure
+    // expected irq, 2 where unsure
     function int irq_expected(status_t s);
       logic [7:0] enabled;
       logic [7:0] unsure;
@@ -788,9 +788,9 @@ package tsi_model_pkg;
       for (int k = 0; k <= window; k++) begin
         status_t s;
         int expected;
-        if (now - k < 0)
+        if (now - longint'(k) < 0)
           break;
-        s = history[int'((now - k) % HISTORY)];
+        s = history[int'((now - longint'(k)) % longint'(HISTORY))];
         if (!s.defined)
           return 1;
         expected = irq_expected(s);
@@ -832,7 +832,7 @@ package tsi_model_pkg;
       access_waits_swap = r.kind == REG_MAP && swap_pending;
       access_reset_cut = 0;
       access_must_fail = 0;
-      access_target = !active;
+      access_target = int'(!active);
       guard_kind = REG_NONE;
       guard_until = now + 100000;
       if (!write) begin
@@ -860,7 +860,7 @@ package tsi_model_pkg;
       guard_until = now + (guard_kind == REG_SWAP ? 12 : 2);
     endfunction
 
-    // a write that was answered OKAY takes effect
+    // write effects
     function void apply_write(reg_t r, logic [31:0] data, logic [3:0] strobe, longint accept);
       case (r.kind)
         REG_SWAP:
@@ -927,8 +927,11 @@ package tsi_model_pkg;
           return 1;
         end
         REG_MAP: begin
-          map_alt[r.slice][access_target][r.index] = data & MAP_MASK;
-          map_alt_valid[r.slice][access_target][r.index] = 1;
+          int target;
+          // a write held by a pending swap goes to the map that the swap makes standby
+          target = access_waits_swap && swap_pending ? int'(active) : access_target;
+          map_alt[r.slice][target][r.index] = data & MAP_MASK;
+          map_alt_valid[r.slice][target][r.index] = 1;
           return 1;
         end
         REG_ID, REG_CONFIG, REG_CAL_STATUS, REG_LAST_CONFLICT:
@@ -938,7 +941,7 @@ package tsi_model_pkg;
       endcase
     endfunction
 
-    // write response: returns an error text, or "" when the response is right
+    // write response check
     function string write_done(logic [1:0] response);
       logic [1:0] expected;
       string text;
@@ -965,14 +968,14 @@ package tsi_model_pkg;
           expected == RESP_OKAY ? "OKAY" : "SLVERR", response);
       if (access_reg.kind == REG_MAP && swap_pending)
         text = $sformatf("write to %s answered while a swap is pending", reg_name(access_reg));
-      else if (access_waits_swap && now - access_accept > N + 64)
+      else if (access_waits_swap && now - access_accept > longint'(N) + 64)
         text = $sformatf("write to %s held by a swap for %0d cycles, more than a round", reg_name(access_reg), now - access_accept);
       if (response == RESP_OKAY)
         apply_write(access_reg, access_data, access_strobe, access_accept);
       return text;
     endfunction
 
-    // read response: returns an error text, or "" when the data and response are right
+    // read response check
     function string read_done(logic [31:0] data, logic [1:0] response, logic [15:0] address);
       logic [1:0] expected;
       longint from;
@@ -995,7 +998,7 @@ package tsi_model_pkg;
         return $sformatf("read of %s: expected OKAY, %s", reg_name(access_reg), seen_text);
       if (access_reg.kind == REG_MAP && swap_pending)
         return $sformatf("read of %s answered while a swap is pending", reg_name(access_reg));
-      if (access_waits_swap && now - access_accept > N + 64)
+      if (access_waits_swap && now - access_accept > longint'(N) + 64)
         return $sformatf("read of %s held by a swap for %0d cycles, more than a round", reg_name(access_reg), now - access_accept);
 
       case (access_reg.kind)
@@ -1024,19 +1027,19 @@ package tsi_model_pkg;
         from = last_write_response;
       if (from < reset_release && access_accept >= reset_release)
         from = reset_release;
-      if (from < now - HISTORY + 1)
-        from = now - HISTORY + 1;
+      if (from < now - longint'(HISTORY) + 1)
+        from = now - longint'(HISTORY) + 1;
       match = 0;
       for (longint t = from; t <= now; t++)
-        if (status_match(history[int'(t % HISTORY)], access_reg, data))
+        if (status_match(history[int'(t % longint'(HISTORY))], access_reg, data))
           match = 1;
       if (!match)
         return $sformatf("read of %s: expected %s (between cycles %0d and %0d), %s", reg_name(access_reg),
-          status_text(history[int'(now % HISTORY)], access_reg), from, now, seen_text);
+          status_text(history[int'(now % longint'(HISTORY))], access_reg), from, now, seen_text);
       return "";
     endfunction
 
-    // what a read showed settles what the model could not know
+    // learning from reads
     function void learn_read(logic [31:0] data);
       if (access_reg.kind == REG_MAP) begin
         int s;

@@ -130,7 +130,7 @@ module tsi_tb;
   longint cycle_limit;
   event cycle_done;
 
-  // ingress streams and calendar strobe, driven after each clk edge
+  // ingress and strobe drivers
   bit port_on [PORTS];
   int port_word [PORTS];
   int port_round [PORTS];
@@ -171,16 +171,16 @@ module tsi_tb;
   bit axi_low_before_last;
   bit axi_defined;
   int axi_high_edges;
-  bit txn_open;
-  bit txn_write;
-  logic [15:0] txn_address;
-  logic [31:0] txn_data;
-  logic [3:0] txn_strobe;
-  longint txn_accept;
-  bit hs_write;
-  bit hs_read;
-  bit hs_b;
-  bit hs_r;
+  bit access_open;
+  bit access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic [3:0] access_strobe;
+  longint access_accept;
+  bit write_accepted;
+  bit read_accepted;
+  bit write_answered;
+  bit read_answered;
   logic [1:0] last_bresp;
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
@@ -205,7 +205,7 @@ module tsi_tb;
   bit trace;
   int access_cycles;
 
-  // clocks: axi_clk is clk divided by two with rising edges aligned
+  // clk and axi_clk, rising edges aligned
 
   initial begin
     longint half_periods;
@@ -265,16 +265,16 @@ module tsi_tb;
     axi_low_before_last = 0;
     axi_defined = 0;
     axi_high_edges = 0;
-    txn_open = 0;
-    txn_write = 0;
-    txn_address = '0;
-    txn_data = '0;
-    txn_strobe = '0;
-    txn_accept = 0;
-    hs_write = 0;
-    hs_read = 0;
-    hs_b = 0;
-    hs_r = 0;
+    access_open = 0;
+    access_write = 0;
+    access_address = '0;
+    access_data = '0;
+    access_strobe = '0;
+    access_accept = 0;
+    write_accepted = 0;
+    read_accepted = 0;
+    write_answered = 0;
+    read_answered = 0;
     last_bresp = '0;
     last_rresp = '0;
     last_rdata = '0;
@@ -302,7 +302,7 @@ module tsi_tb;
     model = new();
   end
 
-  // every clk edge: model, checks, then the drivers for the next edge
+  // model, checks and drivers, once a clk edge
 
   always @(negedge clk) begin
     cycle++;
@@ -375,7 +375,7 @@ module tsi_tb;
       end
     end
 
-    // port figures: distinct ingress words delivered in each egress round, and the strobe to start latency
+    // port figures
     if (model.out_valid[0] && model.out_start[0]) begin
       if (measure_round_open) begin
         word_seen = 0;
@@ -408,14 +408,14 @@ module tsi_tb;
     end
   endfunction
 
-  // AXI monitor: handshakes at each axi_clk edge, judged from the outputs seen before the edge
+  // handshakes at an axi_clk edge are judged from the outputs sampled in the cycle before it
 
   function automatic void axi_edge();
     bit reset_now;
     bit slave_running;
     axi_in_t in_now;
     axi_out_t out;
-    reg_t txn_reg;
+    reg_t access_reg;
     reset_now = !axi_rst_n;
     out = axi_sample;
     in_now.awvalid = s_axi_awvalid;
@@ -426,11 +426,11 @@ module tsi_tb;
     in_now.awaddr = s_axi_awaddr;
     in_now.wdata = s_axi_wdata;
     in_now.wstrb = s_axi_wstrb;
-    hs_write = 0;
-    hs_read = 0;
-    hs_b = 0;
-    hs_r = 0;
-    txn_reg = decode(txn_address);
+    write_accepted = 0;
+    read_accepted = 0;
+    write_answered = 0;
+    read_answered = 0;
+    access_reg = decode(access_address);
     if (trace)
       $display("trace cycle %0d: axi_rst_n %0d aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d", cycle, axi_rst_n, in_now.awvalid, out.awready,
         in_now.wvalid, out.wready, out.bvalid, in_now.bready, in_now.arvalid, out.arready, out.rvalid, in_now.rready);
@@ -447,11 +447,11 @@ module tsi_tb;
         bench_fail(cycle, "s_axi_awready raised without awvalid and wvalid high at the edge before");
       if (out.arready && !axi_in_last.arvalid)
         bench_fail(cycle, "s_axi_arready raised without arvalid high at the edge before");
-      if ((out.awready || out.wready || out.arready) && txn_open)
-        bench_fail(cycle, $sformatf("ready raised while the access to %04h is outstanding", txn_address));
-      if (out.bvalid && !(txn_open && txn_write))
+      if ((out.awready || out.wready || out.arready) && access_open)
+        bench_fail(cycle, $sformatf("ready raised while the access to %04h is outstanding", access_address));
+      if (out.bvalid && !(access_open && access_write))
         bench_fail(cycle, "s_axi_bvalid without an outstanding write");
-      if (out.rvalid && !(txn_open && !txn_write))
+      if (out.rvalid && !(access_open && !access_write))
         bench_fail(cycle, "s_axi_rvalid without an outstanding read");
       if (axi_before_last.bvalid && !axi_in_last.bready && (!out.bvalid || out.bresp != axi_before_last.bresp))
         bench_fail(cycle, "s_axi_bvalid or s_axi_bresp changed before the response was taken");
@@ -459,100 +459,100 @@ module tsi_tb;
           && (!out.rvalid || out.rdata != axi_before_last.rdata || out.rresp != axi_before_last.rresp))
         bench_fail(cycle, "s_axi_rvalid, s_axi_rdata or s_axi_rresp changed before the response was taken");
 
-      // irq follows the enabled status bits, a few cycles late at most
+      // irq follows the status bits late
       if (irq_check_on && axi_high_edges >= 6 && model.defined
-          && !(txn_open && txn_write && (txn_reg.kind == REG_IRQ_STATUS || txn_reg.kind == REG_IRQ_ENABLE || txn_reg.kind == REG_SWAP))
+          && !(access_open && access_write && (access_reg.kind == REG_IRQ_STATUS || access_reg.kind == REG_IRQ_ENABLE || access_reg.kind == REG_SWAP))
           && !model.irq_seen_recently(out.irq, 12))
         bench_fail(cycle, $sformatf("irq is %0d, but IRQ_STATUS %02h and IRQ_ENABLE %02h say otherwise", out.irq,
           model.irq_status, model.irq_enable));
     end
 
     if (reset_now) begin
-      if (trace && txn_open)
-        $display("trace cycle %0d: access to %04h cut off by axi_rst_n", cycle, txn_address);
-      // ready raised in answer to a write whose valids the reset then withdrew: the write may still land
-      if (!txn_open && slave_running && out.awready && axi_in_last.awvalid && axi_in_last.wvalid) begin
+      if (trace && access_open)
+        $display("trace cycle %0d: access to %04h cut off by axi_rst_n", cycle, access_address);
+      // the slave may still take a write whose valids the reset withdrew after ready rose
+      if (!access_open && slave_running && out.awready && axi_in_last.awvalid && axi_in_last.wvalid) begin
         if (trace)
           $display("trace cycle %0d: write %04h answered with ready and withdrawn by axi_rst_n", cycle, axi_in_last.awaddr);
         model.access_begin(decode(axi_in_last.awaddr), 1, axi_in_last.wdata, axi_in_last.wstrb);
-        txn_open = 1;
-        txn_write = 1;
-        txn_address = axi_in_last.awaddr;
-        txn_data = axi_in_last.wdata;
-        txn_strobe = axi_in_last.wstrb;
+        access_open = 1;
+        access_write = 1;
+        access_address = axi_in_last.awaddr;
+        access_data = axi_in_last.wdata;
+        access_strobe = axi_in_last.wstrb;
       end
-      if (txn_open) begin
-        if (txn_write && !model.uncertain_write(decode(txn_address), txn_data, txn_strobe))
-          bench_fail(cycle, $sformatf("bench: axi_rst_n cut a write to %s that the model cannot follow", reg_name(decode(txn_address))));
+      if (access_open) begin
+        if (access_write && !model.uncertain_write(decode(access_address), access_data, access_strobe))
+          bench_fail(cycle, $sformatf("bench: axi_rst_n cut a write to %s that the model cannot follow", reg_name(decode(access_address))));
         model.access_abandon();
-        txn_open = 0;
+        access_open = 0;
       end
     end else if (axi_defined) begin
-      if (out.bvalid && in_now.bready && txn_open && txn_write) begin
+      if (out.bvalid && in_now.bready && access_open && access_write) begin
         string text;
         if (trace)
-          $display("trace cycle %0d: write %04h answered %02b", cycle, txn_address, out.bresp);
+          $display("trace cycle %0d: write %04h answered %02b", cycle, access_address, out.bresp);
         text = model.write_done(out.bresp);
         if (text != "")
           bench_fail(cycle, text);
-        txn_open = 0;
-        hs_b = 1;
+        access_open = 0;
+        write_answered = 1;
         last_bresp = out.bresp;
         last_response_cycle = cycle;
       end
-      if (out.rvalid && in_now.rready && txn_open && !txn_write) begin
+      if (out.rvalid && in_now.rready && access_open && !access_write) begin
         string text;
         if (trace)
-          $display("trace cycle %0d: read %04h answered %08h %02b", cycle, txn_address, out.rdata, out.rresp);
-        text = model.read_done(out.rdata, out.rresp, txn_address);
+          $display("trace cycle %0d: read %04h answered %08h %02b", cycle, access_address, out.rdata, out.rresp);
+        text = model.read_done(out.rdata, out.rresp, access_address);
         if (text != "")
           bench_fail(cycle, text);
         else if (out.rresp == RESP_OKAY)
           model.learn_read(out.rdata);
-        txn_open = 0;
-        hs_r = 1;
+        access_open = 0;
+        read_answered = 1;
         last_rresp = out.rresp;
         last_rdata = out.rdata;
         last_response_cycle = cycle;
       end
       if (in_now.awvalid && out.awready && in_now.wvalid && out.wready) begin
-        if (txn_open)
+        if (access_open)
           bench_fail(cycle, "write accepted while another access is outstanding");
         if (model.core_reset)
           bench_fail(cycle, $sformatf("write to %04h accepted while the core is in reset", s_axi_awaddr));
-        txn_open = 1;
-        txn_write = 1;
-        txn_address = s_axi_awaddr;
-        txn_data = s_axi_wdata;
-        txn_strobe = s_axi_wstrb;
-        txn_accept = cycle;
+        access_open = 1;
+        access_write = 1;
+        access_address = s_axi_awaddr;
+        access_data = s_axi_wdata;
+        access_strobe = s_axi_wstrb;
+        access_accept = cycle;
         model.access_begin(decode(s_axi_awaddr), 1, s_axi_wdata, s_axi_wstrb);
         if (trace)
           $display("trace cycle %0d: write %04h %08h strobe %04b accepted", cycle, s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
-        hs_write = 1;
+        write_accepted = 1;
         last_accept_cycle = cycle;
         accepts++;
       end
       if (in_now.arvalid && out.arready) begin
-        if (txn_open)
+        if (access_open)
           bench_fail(cycle, "read accepted while another access is outstanding");
         if (model.core_reset)
           bench_fail(cycle, $sformatf("read of %04h accepted while the core is in reset", s_axi_araddr));
-        txn_open = 1;
-        txn_write = 0;
-        txn_address = s_axi_araddr;
-        txn_data = '0;
-        txn_strobe = '0;
-        txn_accept = cycle;
+        access_open = 1;
+        access_write = 0;
+        access_address = s_axi_araddr;
+        access_data = '0;
+        access_strobe = '0;
+        access_accept = cycle;
         model.access_begin(decode(s_axi_araddr), 0, '0, '0);
         if (trace)
           $display("trace cycle %0d: read %04h accepted", cycle, s_axi_araddr);
-        hs_read = 1;
+        read_accepted = 1;
         last_accept_cycle = cycle;
         accepts++;
       end
-      if (txn_open && cycle - txn_accept > 2 * TIMEOUT)
-        bench_fail(cycle, $sformatf("no response to the access to %04h accepted at cycle %0d", txn_address, txn_accept));
+      if (access_open && cycle - access_accept > 2 * TIMEOUT)
+        bench_fail(cycle, $sformatf("no response to the access to %04h accepted at cycle %0d", access_address, access_accept));
     end
 
     if (reset_now) begin
@@ -567,7 +567,7 @@ module tsi_tb;
     axi_before_last = out;
   endfunction
 
-  // ingress streams: word k of a round, random payload with the port and word in the low bits
+  // ingress payload is random, with the port, round and word in the low 16 bits for tracing
 
   function automatic void drive_ingress();
     for (int p = 0; p < PORTS; p++) begin
@@ -647,14 +647,14 @@ module tsi_tb;
     return (position - model.position + N) % N;
   endfunction
 
-  // the strobe is sampled at the edge at which the counter would take this position
+  // strobe sampled at a given position
   task automatic strobe_at(int position);
     wait_position((position - 2 + N) % N);
     cal_request = 1;
     @(cycle_done);
   endtask
 
-  // port p then leads the calendar by `lead` cycles: word k at the edge that takes position N - lead + k
+  // stream with a given lead
   task automatic align_port(int p, int lead);
     if (!model.running) begin
       bench_fail(cycle, "bench: align_port needs a running calendar");
@@ -710,7 +710,7 @@ module tsi_tb;
         aborted = 1;
         break;
       end
-      if (write ? hs_write : hs_read)
+      if (write ? write_accepted : read_accepted)
         break;
       waited++;
       if (write && waited >= aw_delay)
@@ -739,7 +739,7 @@ module tsi_tb;
         aborted = 1;
         break;
       end
-      if (write ? hs_b : hs_r)
+      if (write ? write_answered : read_answered)
         break;
       waited++;
       if (waited > TIMEOUT) begin
@@ -813,7 +813,7 @@ module tsi_tb;
     return {14'b0, state1, 14'b0, state0};
   endfunction
 
-  // a grain write must not meet the read of its own position, so it waits until that read is far enough off
+  // a grain write waits until the next read of its position is well off, so that the read sees one state
   task automatic write_grain(int s, int j, logic [1:0] state0, logic [1:0] state1);
     int waited;
     waited = 0;
@@ -830,14 +830,14 @@ module tsi_tb;
     reg_write(grain_address(s, j), grain_word(state0, state1));
   endtask
 
-  // the same write timed so that the read of its position follows the response by a few cycles
+  // grain write just before its read
   task automatic write_grain_tight(int s, int j, logic [1:0] state0, logic [1:0] state1);
     while (!(distance_ahead(j) - access_cycles - 6 inside {0, 1}) || cycle % 2 != 0)
       @(cycle_done);
     reg_write(grain_address(s, j), grain_word(state0, state1));
   endtask
 
-  // a swap request waits for a position well inside the round
+  // swap request inside the round
   task automatic request_swap();
     if (model.running)
       while (!(model.position >= 16 && model.position <= N - 96))
@@ -845,7 +845,7 @@ module tsi_tb;
     reg_write(ADDR_SWAP, 32'h1);
   endtask
 
-  // a swap request answered a few cycles before the round boundary
+  // swap request just before the boundary
   task automatic request_swap_late();
     while (!(distance_ahead(0) - access_cycles - 14 inside {0, 1}) || cycle % 2 != 0)
       @(cycle_done);
@@ -907,7 +907,7 @@ module tsi_tb;
     wait_cycles(4);
   endtask
 
-  // rst_n sampled high at edge q: a strobe at q+2 falls in the reset, and one at q+3 starts the calendar
+  // strobe a given number of edges after rst_n is sampled high
   task automatic core_reset_then_strobe(int after_release);
     core_reset_pulse(16);
     wait_cycles(after_release - 1);
@@ -940,7 +940,7 @@ module tsi_tb;
       port[c] = (j + e) % PORTS;
       word[c] = ((1 + 4 * e) * j + 38 * e) % N;
     end
-    // same word on both calendars of a slice, so both get it
+    // shared words in slices 0 and 1
     if (s < 2 && j % 16 == 0) begin
       port[1] = port[0];
       word[1] = word[0];
@@ -1028,7 +1028,7 @@ module tsi_tb;
 
   task automatic axi_write_read_together(input logic [15:0] write_address, input logic [31:0] data, input logic [15:0] read_address,
                                          output logic [31:0] read_data);
-    bit write_answered;
+    bit write_done;
     int waited;
     read_data = '0;
     if (cycle % 2 != 0)
@@ -1042,21 +1042,21 @@ module tsi_tb;
     s_axi_araddr = read_address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
-    write_answered = 0;
+    write_done = 0;
     waited = 0;
     while (1) begin
       wait_axi_edge();
-      if (hs_read && !write_answered)
+      if (read_accepted && !write_done)
         bench_fail(cycle, "read taken before the write that was pending with it had been answered");
-      if (hs_write) begin
+      if (write_accepted) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
       end
-      if (hs_b)
-        write_answered = 1;
-      if (hs_read)
+      if (write_answered)
+        write_done = 1;
+      if (read_accepted)
         s_axi_arvalid = 1'b0;
-      if (hs_r) begin
+      if (read_answered) begin
         read_data = last_rdata;
         break;
       end
@@ -1104,7 +1104,7 @@ module tsi_tb;
     end
   endtask
 
-  // maps of a few positions in every slice, made active while the calendar is stopped
+  // sparse connections
   function automatic logic [31:0] sparse_entry(int s, int j);
     return entry_word((j + s) % PORTS, (5 * j + s) % N, (j + s + 1) % PORTS, (N - 1 - j + 3 * s) % N);
   endfunction
@@ -1133,13 +1133,13 @@ module tsi_tb;
 
   task automatic run_swap();
     int positions [] = '{0, 1, 2, 77, 128, 200, 254, 255};
-    int boundary;
+    longint boundary;
     logic [31:0] value;
     localparam int Q = 150;
     cycle_limit = 14000;
     power_up();
 
-    // connections A in both maps, enabled after the swap
+    // connections A
     foreach (positions[i])
       for (int s = 0; s < SLICES; s++)
         reg_write(map_address(s, positions[i]), swap_entry_a(s, positions[i]));
@@ -1157,7 +1157,7 @@ module tsi_tb;
     align_ports(8, 20, 33, 50);
     wait_rounds(3);
 
-    // connections B made active in mid-traffic, with accesses while the swap is pending
+    // connections B in mid-traffic
     foreach (positions[i])
       for (int s = 0; s < SLICES; s++)
         reg_write(map_address(s, positions[i]), swap_entry_b(s, positions[i]));
@@ -1165,7 +1165,7 @@ module tsi_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SWAP_DONE);
     reg_write(ADDR_IRQ_STATUS, 32'hFF);
     request_swap();
-    boundary = int'(cycle) + distance_ahead(0);
+    boundary = cycle + longint'(distance_ahead(0));
     expect_read(ADDR_SWAP, 32'h0000_0101, "SWAP while the swap is pending");
     reg_read(ADDR_IRQ_STATUS, value);
     if (last_response_cycle >= boundary)
@@ -1186,12 +1186,12 @@ module tsi_tb;
       bench_fail(cycle, "irq high after SWAP_DONE was cleared");
     wait_rounds(2);
 
-    // a swap requested a few cycles before the boundary still takes it
+    // late swap request
     foreach (positions[i])
       for (int s = 0; s < SLICES; s++)
         reg_write(map_address(s, positions[i]), swap_entry_a(s, positions[i]));
     reg_write(map_address(1, Q), entry_word(3, 99, 0, 0));
-    // a write to the read-only ID register sets the access time that the late request counts on
+    // the write to the read-only ID sets the access time that the late request counts on
     reg_write(ADDR_ID, 32'h0);
     request_swap_late();
     wait_swap_done();
@@ -1204,13 +1204,13 @@ module tsi_tb;
     wait_swap_done();
     wait_rounds(1);
 
-    // writes that request no swap
+    // writes that request nothing
     reg_write(ADDR_SWAP, 32'h0);
     reg_write_strobe(ADDR_SWAP, 32'h1, 4'b1110);
     wait_rounds(1);
     expect_read(ADDR_SWAP, 32'h0000_0000, "SWAP after writes that request nothing");
 
-    // a grain enabled before its swap sends the old map's entry as data until the swap
+    // grain enabled before its swap
     reg_write(map_address(1, Q), entry_word(1, 42, 0, 0));
     write_grain(1, Q, GRAIN_NORMAL, GRAIN_IDLE);
     wait_rounds(2);
@@ -1218,7 +1218,7 @@ module tsi_tb;
     wait_swap_done();
     wait_rounds(2);
 
-    // disconnect in the right order (idle first), and one left normal across its swap
+    // disconnects in both orders
     write_grain(2, 77, GRAIN_IDLE, GRAIN_IDLE);
     reg_write(map_address(2, 77), 32'h0);
     reg_write(map_address(1, Q), 32'h0);
@@ -1228,7 +1228,7 @@ module tsi_tb;
     write_grain(1, Q, GRAIN_IDLE, GRAIN_IDLE);
     wait_rounds(1);
 
-    // a swap while the calendar is stopped, then a map write that must complete in the new standby map
+    // swap with the calendar stopped
     stop_ingress();
     cal_auto = 0;
     core_reset_pulse(16);
@@ -1255,7 +1255,7 @@ module tsi_tb;
     cycle_limit = 10000;
     power_up();
 
-    // maps full of conflicting entries behind idle grains count nothing
+    // conflicting maps behind idle grains
     for (int j = 0; j < 16; j++)
       for (int s = 0; s < SLICES; s++)
         reg_write(map_address(s, j), entry_word(1, 5 + j, 1, 9 + j));
@@ -1275,7 +1275,7 @@ module tsi_tb;
     if (value[IRQ_CONFLICT])
       bench_fail(cycle, "IRQ_STATUS.CONFLICT set with every grain idle");
 
-    // a lone calendar 1, two conflicts, one shared word, two ports, and a conflict behind an AIS grain
+    // lone, conflicting and shared entries
     reg_write(map_address(0, 10), entry_word(0, 0, 0, 33));
     reg_write(map_address(1, 20), entry_word(2, 5, 2, 9));
     reg_write(map_address(1, 30), entry_word(3, 1, 3, 2));
@@ -1298,7 +1298,7 @@ module tsi_tb;
     expect_read(last_conflict_address(1), 32'h8000_0000 | 32'd30, "LAST_CONFLICT of slice 1");
     expect_read(last_conflict_address(0), 32'h0, "LAST_CONFLICT of slice 0 with a lone calendar 1");
 
-    // calendar 0 set to AIS behind the lone connection, and the interrupt
+    // AIS opposite the lone entry
     write_grain(0, 10, GRAIN_AIS, GRAIN_NORMAL);
     reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_CONFLICT);
     wait_rounds(1);
@@ -1309,7 +1309,7 @@ module tsi_tb;
     wait_rounds(1);
     reg_read(ADDR_IRQ_STATUS, value);
 
-    // a write to CONFLICTS clears it and LAST_CONFLICT while conflicts go on
+    // clear while conflicts go on
     wait_position(100);
     reg_write(conflicts_address(1), 32'hFFFF_FFFF);
     reg_read(conflicts_address(1), value);
@@ -1318,7 +1318,7 @@ module tsi_tb;
     reg_read(conflicts_address(1), value);
     reg_read(last_conflict_address(1), value);
 
-    // both calendars normal at different words on one port
+    // conflict once AIS is lifted
     write_grain(3, 21, GRAIN_NORMAL, GRAIN_NORMAL);
     wait_rounds(2);
     reg_read(conflicts_address(3), value);
@@ -1328,24 +1328,26 @@ module tsi_tb;
   endtask
 
   task automatic run_align();
-    int sparse [] = '{0, 1, 2, 3, 100, 101, 200, 252, 253, 254, 255};
+    int sparse [] = '{0, 1, 2, 3, 100, 101, 200, 240, 248, 252, 253, 254, 255};
     logic [31:0] value;
     cycle_limit = 18000;
     power_up();
     for (int j = 0; j < N; j++)
       reg_write(map_address(0, j), entry_word(0, j, 1, N - 1 - j));
     foreach (sparse[i])
-      reg_write(map_address(1, sparse[i]), entry_word(2, sparse[i], 3, (sparse[i] + 7) % N));
+      for (int s = 1; s < SLICES; s++)
+        reg_write(map_address(s, sparse[i]), entry_word(2, sparse[i], 3, (sparse[i] + 8 * s) % N));
     reg_write(ADDR_SWAP, 32'h1);
     wait_swap_done();
     for (int j = 0; j < N; j++)
       reg_write(grain_address(0, j), grain_word(GRAIN_NORMAL, GRAIN_NORMAL));
     foreach (sparse[i])
-      reg_write(grain_address(1, sparse[i]), grain_word(GRAIN_NORMAL, GRAIN_NORMAL));
+      for (int s = 1; s < SLICES; s++)
+        reg_write(grain_address(s, sparse[i]), grain_word(GRAIN_NORMAL, GRAIN_NORMAL));
     reg_write(ADDR_IRQ_ENABLE, 32'hF0);
     start_calendar();
 
-    // window edges: leads 4 and 56 lock, 3 and 57 do not
+    // lead window edges
     align_ports(3, 4, 56, 57);
     wait_rounds(3);
     expect_read(ADDR_ALIGN_STATUS + 16'h0, 32'h0, "ALIGN_STATUS[0] with lead 3");
@@ -1357,7 +1359,7 @@ module tsi_tb;
     for (int p = 0; p < PORTS; p++)
       reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
 
-    // faults on locked ports
+    // locked ports
     align_ports(20, 40, 30, 12);
     wait_rounds(3);
     reg_read(ADDR_IRQ_STATUS, value);
@@ -1367,26 +1369,34 @@ module tsi_tb;
     for (int p = 0; p < PORTS; p++)
       reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
 
-    // a gap in mid-round: that round is AIS at every position, and the next start locks again
+    // gap in mid-round
     inject_fault(0, FAULT_GAP, 100);
     wait_rounds(3);
 
-    // word 0 without a start after a good round: the good round is data at every position, N-1 included
+    // word 0 without a start
     inject_fault(0, FAULT_NO_START, 0);
     wait_rounds(4);
 
-    // a start at a wrong word count is a fault and not a new start
+    // start at a wrong word
     inject_fault(1, FAULT_EXTRA_START, 150);
     wait_rounds(3);
 
-    // with a lead of 40, a fault at word 3 of round R+1 leaves the complete round R as data
+    // with a lead of 40, a fault at word 3 comes while the last 37 words of the complete round are still in the buffer
     inject_fault(1, FAULT_GAP, 3);
     wait_rounds(3);
+
+    // the same faults on ports 2 and 3
+    inject_fault(2, FAULT_GAP, 100);
+    inject_fault(3, FAULT_GAP, 3);
+    wait_rounds(3);
+    inject_fault(2, FAULT_NO_START, 0);
+    inject_fault(3, FAULT_EXTRA_START, 250);
+    wait_rounds(4);
     for (int p = 0; p < PORTS; p++)
       reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
     reg_read(ADDR_IRQ_STATUS, value);
-    if (value[7:4] != 4'b0011)
-      bench_fail(cycle, $sformatf("IRQ_STATUS.LOCK_LOST %04b, expected 0011", value[7:4]));
+    if (value[7:4] != 4'b1111)
+      bench_fail(cycle, $sformatf("IRQ_STATUS.LOCK_LOST %04b, expected 1111", value[7:4]));
   endtask
 
   task automatic run_round_start();
@@ -1400,13 +1410,13 @@ module tsi_tb;
     align_ports(10, 20, 30, 40);
     wait_rounds(3);
 
-    // a missing strobe changes nothing
+    // missing strobe
     cal_skip = 1;
     wait_rounds(2);
     expect_read(ADDR_CAL_ERRORS, 32'h0, "CAL_ERRORS after a missing strobe");
     reg_read(ADDR_CAL_STATUS, value);
 
-    // a late strobe: the wrap comes without it, and it follows at position 5
+    // late strobe
     cal_skip = 1;
     wait_position(N - 1);
     strobe_at(5);
@@ -1417,16 +1427,16 @@ module tsi_tb;
       reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
     reg_write(ADDR_IRQ_STATUS, 32'hFF);
 
-    // an early strobe at position N-10
+    // early strobe
     strobe_at(N - 10);
     wait_rounds(3);
 
-    // a repeated strobe: the wrap and the next edge
+    // repeated strobe
     wait_position(N - 1);
     cal_request = 1;
     wait_rounds(3);
 
-    // a strobe in mid-round cuts the page short, and the streams then lead by too much to lock
+    // mid-round strobe, then new leads
     strobe_at(100);
     align_ports(10, 20, 30, 40);
     wait_rounds(3);
@@ -1451,7 +1461,7 @@ module tsi_tb;
       for (int s = 0; s < SLICES; s++)
         reg_write(grain_address(s, positions[i]), grain_word(2'((i + s) % 4), 2'((i + s + 1) % 4)));
 
-    // egress stays invalid while the calendar is stopped, and for the first round after it starts
+    // stopped calendar, then the first rounds
     wait_cycles(100);
     start_calendar();
     align_ports(16, 28, 40, 52);
@@ -1460,7 +1470,7 @@ module tsi_tb;
       for (int s = 0; s < SLICES; s++)
         reg_read(grain_address(s, positions[i]), value);
 
-    // every state at every position in turn, in mid-traffic
+    // every state in mid-traffic
     for (int step = 1; step < 4; step++) begin
       foreach (positions[i])
         for (int s = 0; s < SLICES; s++)
@@ -1468,13 +1478,13 @@ module tsi_tb;
       wait_rounds(1);
     end
 
-    // writes answered just before the read of their position take effect at that read
+    // writes just before their reads
     reg_write(grain_address(0, 0), grain_word(GRAIN_IDLE, GRAIN_IDLE));
     foreach (positions[i])
       write_grain_tight(3 * (i % 2), positions[i], 2'(i % 4), GRAIN_NORMAL);
     wait_rounds(1);
 
-    // after a core reset, a strobe that cuts the first round keeps valid low for one more round
+    // first round cut short
     stop_ingress();
     cal_auto = 0;
     core_reset_pulse(16);
@@ -1531,14 +1541,14 @@ module tsi_tb;
     expect_read(grain_address(1, 9), GRAIN_MASK, "GRAIN reserved bits");
     reg_write(grain_address(1, 9), 32'h0);
 
-    // unmapped addresses: SLVERR, read data 0, and nothing changes
+    // unmapped addresses
     foreach (unmapped[i]) begin
       axi_access(1, unmapped[i], 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response, value, aborted);
       axi_access(0, unmapped[i], '0, '0, 0, 0, 0, response, value, aborted);
     end
     read_all_status();
 
-    // partial writes: SLVERR in the map and grain windows, strobed bytes only elsewhere
+    // partial writes
     reg_write(map_address(2, 20), entry_word(1, 2, 3, 4));
     reg_write_strobe(map_address(2, 20), 32'hFFFF_FFFF, 4'b0111);
     reg_write_strobe(map_address(2, 20), 32'hFFFF_FFFF, 4'b1000);
@@ -1558,7 +1568,7 @@ module tsi_tb;
     wait_cycles(20);
     expect_read(ADDR_SWAP, 32'h0, "SWAP after a write without byte 0");
 
-    // status bits, W1C and clear on write
+    // W1C and clear on write
     reg_write(ADDR_SWAP, 32'h1);
     wait_swap_done();
     reg_write(map_address(0, 0), entry_word(0, 0, 1, 0));
@@ -1585,7 +1595,7 @@ module tsi_tb;
     if (value[31:16] != 0 || !value[0])
       bench_fail(cycle, $sformatf("ALIGN_STATUS[1] %08h after a write, expected LOSSES 0 and LOCKED kept", value));
 
-    // interrupt: each enabled status bit raises irq
+    // interrupt
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     wait_cycles(20);
     if (irq)
@@ -1599,7 +1609,7 @@ module tsi_tb;
     if (irq)
       bench_fail(cycle, "irq high after IRQ_STATUS was cleared");
 
-    // a write and a read presented together: the write goes first
+    // write and read together
     axi_write_read_together(ADDR_IRQ_ENABLE, 32'h25, ADDR_IRQ_ENABLE, value);
     if (value != 32'h25)
       bench_fail(cycle, $sformatf("read presented with a write returned %08h, expected the written 25", value));
@@ -1607,7 +1617,7 @@ module tsi_tb;
     if (value != entry_word(2, 3, 0, 1))
       bench_fail(cycle, $sformatf("map read presented with a map write returned %08h", value));
 
-    // address and data on different edges, and responses taken late
+    // split valids and late ready
     axi_access(1, ADDR_IRQ_ENABLE, 32'h31, 4'hF, 3, 0, 0, response, value, aborted);
     axi_access(1, ADDR_IRQ_ENABLE, 32'h32, 4'hF, 0, 4, 0, response, value, aborted);
     axi_access(1, ADDR_IRQ_ENABLE, 32'h34, 4'hF, 0, 0, 5, response, value, aborted);
@@ -1641,14 +1651,14 @@ module tsi_tb;
     align_ports(9, 21, 33, 45);
     wait_rounds(3);
 
-    // axi_rst_n alone with no access open: traffic and registers keep going, and an access follows at once
+    // axi_rst_n alone, no access open
     axi_reset_pulse(4);
     expect_read(ADDR_IRQ_ENABLE, 32'h07, "IRQ_ENABLE after axi_rst_n alone");
     for (int s = 0; s < SLICES; s++)
       reg_read(grain_address(s, 64), value);
     read_all_status();
 
-    // axi_rst_n alone in each cycle of a write and of a read: nothing answers the cut access
+    // axi_rst_n alone in mid-access
     for (int d = 0; d < 24; d += 3) begin
       fork
         axi_access(1, ADDR_IRQ_ENABLE, 32'h10 | 32'(d % 8), 4'hF, 0, 0, 0, response, value, aborted);
@@ -1670,7 +1680,7 @@ module tsi_tb;
       reg_read(ADDR_ID, value);
     end
 
-    // after an odd and an even number of accesses, axi_rst_n alone leaves no response behind
+    // axi_rst_n after odd and even counts
     for (int parity = 1; parity <= 2; parity++) begin
       for (int k = 0; k < parity; k++)
         reg_write(ADDR_IRQ_ENABLE, 32'(k + 1));
@@ -1679,7 +1689,7 @@ module tsi_tb;
       reg_read(ADDR_IRQ_ENABLE, value);
     end
 
-    // rst_n alone in mid-traffic: egress stops, and an access presented in the reset is taken after it
+    // rst_n alone in mid-traffic
     fork
       core_reset_pulse(16);
       begin
@@ -1690,7 +1700,7 @@ module tsi_tb;
     wait_core_running();
     expect_reset_values("after rst_n alone");
 
-    // after an odd and an even number of accesses ending in a swap, rst_n alone must not replay it
+    // rst_n after odd and even counts
     for (int parity = 1; parity <= 2; parity++) begin
       for (int k = 1; k < parity; k++)
         reg_read(ADDR_ID, value);
@@ -1702,7 +1712,7 @@ module tsi_tb;
       expect_read(ADDR_SWAP, 32'h0, "SWAP after rst_n alone following a swap");
     end
 
-    // the core runs from edge q+3 after rst_n is sampled high at q, so a strobe at q+2 is lost and one at q+3 starts it
+    // strobes at q+2 and q+3
     core_reset_then_strobe(2);
     wait_cycles(40);
     if (model.running)
@@ -1713,7 +1723,7 @@ module tsi_tb;
     wait_cycles(40);
     reg_read(ADDR_CAL_STATUS, value);
 
-    // two strobes on consecutive edges at the start: one start and one re-phase
+    // double strobe at the start
     cal_auto = 0;
     core_reset_pulse(16);
     wait_core_running();
@@ -1727,7 +1737,7 @@ module tsi_tb;
     core_reset_pulse(16);
     wait_core_running();
 
-    // rst_n alone while a map write waits for a swap: SLVERR, and the map is not written
+    // rst_n while a map write waits
     for (int s = 0; s < SLICES; s++)
       reg_write(map_address(s, 64), random_entry());
     reg_write(ADDR_SWAP, 32'h1);
@@ -1752,7 +1762,25 @@ module tsi_tb;
     wait_core_running();
     reg_read(map_address(2, 64), value);
 
-    // rst_n alone in each cycle of a map write
+    // axi_rst_n while a map write waits for a swap: the write lands after the swap, and nothing answers it
+    start_calendar();
+    align_ports(9, 21, 33, 45);
+    wait_rounds(1);
+    request_swap();
+    fork
+      axi_access(1, map_address(2, 64), 32'h0203_0001, 4'hF, 0, 0, 0, response, value, aborted);
+      begin
+        wait_cycles(30);
+        axi_reset_pulse(4);
+      end
+    join
+    expect_read(ADDR_ID, ID_VALUE, "ID read after axi_rst_n cut a held map write");
+    reg_read(ADDR_SWAP, value);
+    reg_read(map_address(2, 64), value);
+    wait_swap_done();
+    reg_read(map_address(2, 64), value);
+
+    // rst_n in each cycle of a write
     for (int d = 0; d < 24; d += 2) begin
       fork
         axi_access(1, map_address(1, 64), entry_word(d % 4, d, 0, 0), 4'hF, 0, 0, 0, response, value, aborted);
@@ -1774,7 +1802,7 @@ module tsi_tb;
     cycle_limit = 16000;
     power_up();
 
-    // a random start: maps, grains, enables, leads and the moment of the reset
+    // random start
     for (int i = 0; i < 6; i++)
       positions[i] = int'($urandom_range(N - 1));
     foreach (positions[i])
@@ -1792,11 +1820,11 @@ module tsi_tb;
     align_ports(int'($urandom_range(2, 58)), int'($urandom_range(2, 58)), int'($urandom_range(2, 58)), int'($urandom_range(2, 58)));
     wait_rounds(2);
     wait_cycles(int'($urandom_range(N)));
-    if ($urandom_range(1))
+    if ($urandom_range(1) != 0)
       strobe_at(int'($urandom_range(1, N - 2)));
     wait_cycles(int'($urandom_range(N)));
 
-    // both resets together at their minimum lengths, and an access in the first cycle after
+    // both resets at minimum length
     fork
       core_reset_pulse(16);
       axi_reset_pulse(4);
@@ -1810,7 +1838,7 @@ module tsi_tb;
         reg_read(map_address(s, positions[i]), value);
       end
 
-    // both resets with an offset between them, in both orders
+    // both resets, offset
     start_calendar();
     wait_rounds(1);
     foreach (positions[i])
@@ -1834,7 +1862,7 @@ module tsi_tb;
       expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
     end
 
-    // each reset at its minimum length in each cycle of a transfer between the clocks
+    // each reset in each transfer cycle
     for (int d = 0; d < 26; d++) begin
       fork
         axi_access(1, map_address(3, 7), entry_word(d % 4, d, 3 - d % 4, 2 * d), 4'hF, 0, 0, 0, response, value, aborted);
@@ -1896,8 +1924,8 @@ module tsi_tb;
       default: bench_fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(16);
-    if (txn_open)
-      bench_fail(cycle, $sformatf("the access to %04h is still open at the end", txn_address));
+    if (access_open)
+      bench_fail(cycle, $sformatf("the access to %04h is still open at the end", access_address));
     $display("FIGURE cycles %0d", cycle);
     if (fail_count == 0)
       $display("BENCH PASS");
