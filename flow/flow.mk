@@ -24,7 +24,7 @@ ifeq ($(LEVEL),)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 .PHONY: platform test-release check-release slice-synth slice-place slice top-synth top-place ci-slice \
-  slice-abstract slice-check top-check slice-early top-early
+  slice-abstract slice-check top-check slice-early top-early ci-slice-check ci-top-synth pictures
 
 # memory release
 # the kit is judged by its listing of names, sizes and dates
@@ -54,6 +54,7 @@ slice-abstract: platform
 	$(LEVEL_MAKE) LEVEL=tsi_slice abstract
 
 slice: slice-place slice-abstract slice-check
+	$(LEVEL_MAKE) LEVEL=tsi_slice picture
 
 slice-check: slice-place
 	$(LEVEL_MAKE) LEVEL=tsi_slice check
@@ -69,6 +70,11 @@ top-place: slice-abstract
 	$(LEVEL_MAKE) LEVEL=tsi_top place
 
 top: top-place top-check
+	$(LEVEL_MAKE) LEVEL=tsi_top picture
+
+pictures:
+	$(LEVEL_MAKE) LEVEL=tsi_slice picture
+	$(LEVEL_MAKE) LEVEL=tsi_top picture
 
 top-check: top-place
 	$(LEVEL_MAKE) LEVEL=tsi_top check
@@ -82,6 +88,13 @@ ci-slice:
 	$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk test-release
 	$(LEVEL_MAKE) LEVEL=tsi_slice ci
 
+# floorplan and scan targets on the legal placement that follows the CI's global placement
+ci-slice-check: platform
+	$(LEVEL_MAKE) LEVEL=tsi_slice check
+
+# the top's netlist for its early sign-off, against the placed slice's views
+ci-top-synth: top-synth
+
 else
 
 include $(TSI_ROOT)/flow/$(LEVEL)/config.mk
@@ -92,16 +105,25 @@ ORFS_RESULTS := $(B)/orfs/results/asap7/$(DESIGN_NAME)/base
 export LEVEL_DIR := $(B)
 export FLOW_SCRIPTS := $(TSI_ROOT)/flow/scripts
 export NETLIST := $(B)/1_synth.v
-export DRIVER_LIB_FILE := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 LEVEL_CONFIG := $(TSI_ROOT)/flow/$(LEVEL)/config.mk
 COMMON_TCL := $(FLOW_SCRIPTS)/load.tcl
+
+# the settings that each stage reads, hashed by value
+SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
+  SYNTH_BLACKBOXES CORNER ASAP7_USE_VT ADDER_MAP_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN_Y MACRO_HALO CHANNEL_WIDTH INPUT_STRIP_WIDTH \
+  READ_STRIP_MIN_WIDTH PAGE_MACRO_REGEXP DIE_WIDTH DIE_HEIGHT SLICE_CHANNEL EAST_MARGIN ALIGNER_X ALIGNER_MACRO_REGEXP
+PDN_VARS := PDN_M5_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
+GLOBAL_VARS := PLACE_DENSITY M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS SCAN_DOMAINS SCAN_BLOCK_MASTER
+PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+values = $(foreach name,$(1),$(name)=$($(name)))
 
 LEVEL_SHORT := $(patsubst tsi_%,%,$(LEVEL))
 
 # openroad on script $(1), logging to $(2), with the environment words $(3)
 OPENROAD_RUN = @mkdir -p $(B)/logs && echo "openroad $(notdir $(1)) -> $(B)/logs/$(2).log" && \
-  $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > /dev/null 2>&1 || \
-  { tail -20 $(B)/logs/$(2).log; echo "stage $(2) failed"; exit 1; }
+  $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).out 2>&1 || \
+  { tail -20 $(B)/logs/$(2).out; echo "stage $(2) failed"; exit 1; }
 
 .PHONY: synth place abstract check ci
 
@@ -110,7 +132,7 @@ place: $(B)/4_place.odb $(B)/reports/4_place.rpt
 
 # synthesis by ORFS; it judges by dates, so a changed stamp starts it from an empty folder
 $(B)/synth.stamp: FORCE
-	$(call stamp,$(VERILOG_FILES) $(LEVEL_CONFIG) $(SDC_FILE) $(PLATFORM_COPY)/asap7.sha256 $(SYNTH_EXTRA_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) $(PLATFORM_COPY)/asap7.sha256 $(SYNTH_EXTRA_INPUTS),$(call values,$(SYNTH_VARS)))
 
 $(B)/1_synth.v: $(B)/synth.stamp
 	rm -rf $(B)/orfs
@@ -123,35 +145,35 @@ $(B)/1_synth.v: $(B)/synth.stamp
 
 # scan swap
 $(B)/2_1_scan.stamp: $(B)/1_synth.v FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/scan_swap.tcl $(COMMON_TCL) $(LEVEL_CONFIG))
+	$(call stamp,$< $(FLOW_SCRIPTS)/scan_swap.tcl $(COMMON_TCL))
 
 $(B)/2_1_scan.odb: $(B)/2_1_scan.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/scan_swap.tcl,2_1_scan)
 
 # floorplan
 $(B)/2_floorplan.stamp: $(B)/2_1_scan.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/floorplan_$(LEVEL_SHORT).tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(FLOORPLAN_EXTRA_INPUTS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/floorplan_$(LEVEL_SHORT).tcl $(COMMON_TCL),$(call values,$(FLOORPLAN_VARS)))
 
 $(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/floorplan_$(LEVEL_SHORT).tcl,2_floorplan)
 
 # power grid
 $(B)/3_pdn.stamp: $(B)/2_floorplan.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/pdn_$(LEVEL_SHORT).tcl $(COMMON_TCL) $(LEVEL_CONFIG))
+	$(call stamp,$< $(FLOW_SCRIPTS)/pdn_$(LEVEL_SHORT).tcl $(COMMON_TCL),$(call values,$(PDN_VARS)))
 
 $(B)/3_pdn.odb: $(B)/3_pdn.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/pdn_$(LEVEL_SHORT).tcl,3_pdn)
 
 # global placement and chain stitching
 $(B)/4_1_global.stamp: $(B)/3_pdn.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/zones.tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(SDC_FILE))
+	$(call stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/zones.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(GLOBAL_VARS)))
 
 $(B)/4_1_global.odb: $(B)/4_1_global.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/global_place.tcl,4_1_global)
 
 # repair and detailed placement
 $(B)/4_place.stamp: $(B)/4_1_global.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/place.tcl $(COMMON_TCL) $(LEVEL_CONFIG) $(SDC_FILE))
+	$(call stamp,$< $(FLOW_SCRIPTS)/place.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(PLACE_VARS)))
 
 $(B)/4_place.odb: $(B)/4_place.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/place.tcl,4_place)
@@ -160,23 +182,42 @@ $(B)/reports/4_place.rpt: $(B)/4_place.odb $(FLOW_SCRIPTS)/reports.tcl
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/reports.tcl,reports)
 
 # abstract of the placed slice, one session for each corner
-abstract: $(B)/abstract/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(DESIGN_NAME)_$(corner).lib)
+abstract: $(B)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/$(DESIGN_NAME)_$(corner).lib)
 
-$(B)/abstract/$(DESIGN_NAME).lef: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
-	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_lef)
+$(B)/$(DESIGN_NAME).lef: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_lef,ABSTRACT_CORNER=LEF)
 
-$(B)/abstract/$(DESIGN_NAME)_%.lib: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(B)/$(DESIGN_NAME)_%.lib: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(SDC_FILE)
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_$*,ABSTRACT_CORNER=$*)
 
-# landing checks on the placed design
+# layout picture
+picture: $(B)/$(DESIGN_NAME)_placed.png
+
+$(B)/$(DESIGN_NAME)_placed.png: $(B)/4_place.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_PIXELS_PER_UM=$(PICTURE_SCALE) \
+	  openroad -python -no_init -exit $(FLOW_SCRIPTS)/picture.py > $(B)/logs/picture.out 2>&1 || { tail -5 $(B)/logs/picture.out; exit 1; }
+	@echo "picture $@"
+
+# floorplan and scan targets on the placed design
 check: $(B)/4_place.odb
+	@mkdir -p $(B)/logs
 	openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/check_floorplan.log \
-	  $(TSI_ROOT)/scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)' $(B)/logs/check_floorplan.log; exit $$status
+	  $(TSI_ROOT)/scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.out 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|  )' $(B)/logs/check_floorplan.log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(B)/logs/check_floorplan.log; then tail -5 $(B)/logs/check_floorplan.out; fi; \
+	  exit $$status
 
 ci: $(B)/4_1_global.odb
-	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/flow_checks.tcl,flow_checks,CHECK_STAGE=4_1_global)
-	@grep -E '^(PASS|FAIL)' $(B)/logs/flow_checks.log
+	$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk checks-4_1_global
 	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(NETLIST)
+
+# landing checks on the database of any stage: constraints, endpoints, macros and supplies
+checks-%:
+	@mkdir -p $(B)/logs
+	CHECK_STAGE=$* openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/flow_checks_$*.log \
+	  $(FLOW_SCRIPTS)/flow_checks.tcl > $(B)/logs/flow_checks_$*.out 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|  )' $(B)/logs/flow_checks_$*.log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(B)/logs/flow_checks_$*.log; then tail -5 $(B)/logs/flow_checks_$*.out; fi; \
+	  exit $$status
 
 endif

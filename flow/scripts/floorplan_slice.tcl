@@ -138,7 +138,7 @@ foreach term [$block getBTerms] {
     lappend west $name
   }
 }
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$margin + $height / 2}]] -pin_size {0.024 0.024}
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$margin + $height / 2}]] -pin_size {0.084 0.024} -force_to_die_boundary
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks

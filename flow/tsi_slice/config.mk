@@ -39,6 +39,8 @@ export ZONE_CELLS = \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
   {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
 export MAX_ROUTING_LAYER = M6
+export PIN_SIDES = egr* east * west
+export MACRO_ORIENTATIONS = {_low/} MY {_high/} R0 {^u_map} MY
 export MIN_ROUTING_LAYER = M2
 
 # power grid
@@ -54,3 +56,9 @@ export SCAN_BLOCK_MASTER =
 export PLACE_DENSITY = 0.62
 export M6_ADJUSTMENT = 0.10
 export SETUP_SLACK_MARGIN = 0
+
+# abstract for the top, one Liberty view for each corner
+export ABSTRACT_CORNERS = SS FF TT
+
+# layout picture, pixels for each um
+export PICTURE_SCALE = 5

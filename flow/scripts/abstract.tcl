@@ -1,0 +1,18 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# one corner a session, since several in one session give every view the slow clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+set folder $::env(LEVEL_DIR)
+
+read_libraries [expr {$corner eq "LEF" ? "SS" : $corner}]
+read_db $::env(LEVEL_DIR)/4_place.odb
+
+if {$corner eq "LEF"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
+} else {
+  set ::abstract_views 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $folder/$::env(DESIGN_NAME)_$corner.lib
+}

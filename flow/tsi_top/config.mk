@@ -1,0 +1,63 @@
+ifndef TSI_ROOT
+export TSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+export DESIGN_NAME = tsi_top
+export PLATFORM = asap7
+
+# sources; the slice is a hardened block from its placed abstract
+export VERILOG_FILES ?= $(foreach file,$(sort $(wildcard $(TSI_ROOT)/rtl/*.sv)),$(if $(findstring /tsi_slice,$(file))$(findstring /tsi_sram_,$(file)),,$(file)))
+export SDC_FILE = $(TSI_ROOT)/constraints/tsi_top_func.sdc
+export SDC_SHIFT_FILE = $(TSI_ROOT)/constraints/tsi_top_shift.sdc
+export SLICE_VIEWS = $(TSI_ROOT)/build/tsi_slice
+export SYNTH_BLACKBOXES = tsi_slice
+export SYNTH_EXTRA_INPUTS = $(SLICE_VIEWS)/tsi_slice.lef $(SLICE_VIEWS)/tsi_slice_SS.lib
+
+# memories and the slice
+export MACRO_NAMES = fakeregfile_64x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_VIEWS)/tsi_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/tsi_slice_SS.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# floorplan
+export CORE_UTILIZATION =
+export DIE_WIDTH = 335.016
+export DIE_HEIGHT = 405.0
+export CORE_MARGIN_Y = 2.16
+export SLICE_CHANNEL = 10.8
+export EAST_MARGIN = 5.4
+export ALIGNER_X = 2.16
+export MACRO_HALO = 1.0
+export ALIGNER_MACRO_REGEXP = ^u_align([0-3])/u_buffer_(low|high)/
+export MAX_ROUTING_LAYER = M7
+export PIN_SIDES = ing* west egr* east * south
+export MACRO_ORIENTATIONS = {^u_align} MY {^u_slice} R0
+export MIN_ROUTING_LAYER = M2
+export ZONE_CELLS =
+
+# power grid
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 10.8
+export PDN_M6_OFFSET = 2.0
+export PDN_M7_PITCH = 10.8
+export PDN_MESH_PITCH = 21.6
+
+# scan: chains 0 to 7 run through the four slices, then the top's own clk registers; chain 8 is axi_clk alone
+export SCAN_DOMAINS = clk 8 axi_clk 1
+export SCAN_BLOCK_MASTER = tsi_slice
+
+# placement
+export PLACE_DENSITY = 0.60
+export M6_ADJUSTMENT = 0.25
+export SETUP_SLACK_MARGIN = 0
+
+# layout picture, pixels for each um
+export PICTURE_SCALE = 3

@@ -1,0 +1,254 @@
+set level_dir $::env(LEVEL_DIR)
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$level_dir/4_place.odb"}]
+set failures 0
+
+proc verdict {name problems} {
+  upvar #0 failures failures
+  if {[llength $problems] == 0} {
+    puts "PASS $name"
+  } else {
+    incr failures
+    puts "FAIL $name: [llength $problems] found"
+    foreach problem [lrange $problems 0 9] {
+      puts "  $problem"
+    }
+  }
+}
+
+# cells, taps and macros over the core
+proc utilization {block} {
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+# the specification's routing layers
+set limits_file $::env(TSI_ROOT)/signoff/$::env(DESIGN_NAME).limits.toml
+set limits [read [open $limits_file]]
+if {![regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer] || ![regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> supply_layer]} {
+  puts "FAIL routing layers: no top_layer or top_supply_layer in $limits_file"
+  exit 1
+}
+
+# utilization at the floorplan, where the outline is fixed
+read_db $placed
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+if {$::env(CORE_UTILIZATION) ne ""} {
+  set floorplan [odb::dbDatabase_create]
+  odb::read_db $floorplan $level_dir/2_floorplan.odb
+  set measured [utilization [[$floorplan getChip] getBlock]]
+  set problems {}
+  if {abs($measured - $::env(CORE_UTILIZATION)) > 0.1} {
+    lappend problems [format "%.2f%% against %s%%" $measured $::env(CORE_UTILIZATION)]
+  }
+  verdict [format "utilization %.2f%% at the floorplan" $measured] $problems
+}
+puts [format "INFO utilization %.2f%% after placement" [utilization $block]]
+
+# keep-outs: no cell and no row within the halo of a block
+set halo [expr {round($::env(MACRO_HALO) * $unit)}]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set intruders {}
+proc overlaps {x0 y0 x1 y1 keepout} {
+  lassign $keepout name kx0 ky0 kx1 ky1
+  return [expr {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach keepout $blocks {
+    if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+      lappend intruders "[$inst getName] inside the keep-out of [lindex $keepout 0]"
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach keepout $blocks {
+    if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+      lappend intruders "row [$row getName] inside the keep-out of [lindex $keepout 0]"
+    }
+  }
+}
+verdict "keep-outs of $::env(MACRO_HALO) um around [llength $blocks] blocks" $intruders
+
+# pin sides and layers
+set misplaced {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set supply [expr {[$term getSigType] in {POWER GROUND}}]
+  set side ""
+  if {!$supply} {
+    foreach {pattern wanted} $::env(PIN_SIDES) {
+      if {[string match $pattern $name]} {
+        set side $wanted
+        break
+      }
+    }
+  }
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {$supply} {
+        if {$layer ne $supply_layer} {
+          lappend misplaced "$name has a pin on $layer, not $supply_layer"
+        }
+        continue
+      }
+      if {[string index $layer 1] > [string index $top_layer 1]} {
+        lappend misplaced "$name is on $layer, above $top_layer"
+      }
+      set on [dict create \
+        west [expr {[$shape xMin] <= [$die xMin]}] east [expr {[$shape xMax] >= [$die xMax]}] \
+        south [expr {[$shape yMin] <= [$die yMin]}] north [expr {[$shape yMax] >= [$die yMax]}]]
+      if {$side eq "" || ![dict get $on $side]} {
+        lappend misplaced "$name is not on the $side edge"
+      }
+    }
+  }
+}
+verdict "pin sides and layers" $misplaced
+
+# macro orientation
+set turned {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set wanted ""
+  foreach {pattern orientation} $::env(MACRO_ORIENTATIONS) {
+    if {[regexp $pattern [$inst getName]]} {
+      set wanted $orientation
+      break
+    }
+  }
+  if {$wanted ne [$inst getOrient]} {
+    lappend turned "[$inst getName] is [$inst getOrient], wanted [expr {$wanted eq "" ? "an entry" : $wanted}]"
+  }
+}
+verdict "macro orientation" $turned
+
+# routing layers of the flow against the specification
+set layer_problems {}
+if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+  lappend layer_problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), the specification's top layer $top_layer"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[string index $layer 1] > [string index $top_layer 1]} {
+        lappend layer_problems "[$net getName] routed on $layer"
+        break
+      }
+    }
+  }
+}
+verdict "routing layers up to $top_layer, supplies on $supply_layer" $layer_problems
+
+# chains: from each scan input through buffers, flops and blocks to its scan output
+proc next_links {net} {
+  set found {}
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      lappend found [list port $term]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_links [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set flops [$inst getName] 0
+  }
+}
+set chain_problems {}
+set chains 0
+set expected [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
+set domain_total 0
+foreach {clock count} $::env(SCAN_DOMAINS) {
+  incr domain_total $count
+}
+if {$domain_total != $expected} {
+  lappend chain_problems "SCAN_DOMAINS makes $domain_total chains for $expected scan inputs"
+}
+for {set chain 0} {$chain < $expected} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set net [$start getNet]
+  set length 0
+  set blocks_passed 0
+  set ended 0
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    set links [next_links $net]
+    if {[llength $links] != 1} {
+      lappend chain_problems "chain $chain branches or stops after $length flops ([llength $links] continuations)"
+      break
+    }
+    lassign [lindex $links 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        lappend chain_problems "chain $chain ends on [$object getName]"
+      }
+      set ended 1
+      break
+    } elseif {$kind eq "flop"} {
+      set name [$object getName]
+      if {[dict get $flops $name]} {
+        lappend chain_problems "$name is on two chains"
+      }
+      dict set flops $name 1
+      incr length
+      set net [[$object findITerm QN] getNet]
+    } else {
+      set index [string range [[$object getMTerm] getName] 8 end-1]
+      set net [[[$object getInst] findITerm "scan_out\[$index\]"] getNet]
+      incr blocks_passed
+    }
+  }
+  if {$ended} {
+    incr chains
+    puts "INFO chain $chain: $length flops, $blocks_passed blocks"
+  }
+}
+set missing [llength [lsearch -all [dict values $flops] 0]]
+if {$missing} {
+  lappend chain_problems "$missing flops on no chain"
+}
+verdict "$chains of $expected scan chains, every flop on one" $chain_problems
+
+if {$failures} {
+  puts "FAIL $failures floorplan checks"
+  exit 1
+}
+puts "PASS all floorplan checks"
