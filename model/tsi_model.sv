@@ -253,7 +253,6 @@ package tsi_model_pkg;
     int out_port [STREAMS];
     int out_word [STREAMS];
     int out_position;
-    longint out_round;
 
     longint now;
     int samples;
@@ -269,13 +268,11 @@ package tsi_model_pkg;
     bit new_round;
     bit rephase;
     longint last_new_round;
-    longint round_count;
     longint position_time [N];
 
     // pages, aligners and rounds
     bit page_whole [2];
     int page_record [2][PORTS];
-    longint page_round [2];
     bit egress_on;
     bit locked [PORTS];
     int word_index [PORTS];
@@ -321,7 +318,6 @@ package tsi_model_pkg;
     int pipe_port [8][STREAMS];
     int pipe_word [8][STREAMS];
     int pipe_position [8];
-    longint pipe_round [8];
 
     status_t history [HISTORY];
 
@@ -385,12 +381,10 @@ package tsi_model_pkg;
       new_round = 0;
       rephase = 0;
       last_new_round = -1000;
-      round_count = 0;
       for (int j = 0; j < N; j++)
         position_time[j] = -1000;
       for (int g = 0; g < 2; g++) begin
         page_whole[g] = 0;
-        page_round[g] = -1;
         for (int p = 0; p < PORTS; p++)
           page_record[g][p] = -1;
       end
@@ -437,7 +431,6 @@ package tsi_model_pkg;
       end
       for (int i = 0; i < 8; i++) begin
         pipe_position[i] = 0;
-        pipe_round[i] = 0;
         for (int e = 0; e < STREAMS; e++) begin
           pipe_valid[i][e] = 0;
           pipe_start[i][e] = 0;
@@ -456,7 +449,6 @@ package tsi_model_pkg;
         out_word[e] = 0;
       end
       out_position = 0;
-      out_round = 0;
     endfunction
 
     // events
@@ -592,9 +584,7 @@ package tsi_model_pkg;
         page = !page;
       end
       if (new_round) begin
-        round_count++;
         page_whole[page] = 0;
-        page_round[page] = round_count;
         for (int p = 0; p < PORTS; p++)
           page_record[page][p] = find_record(p, now);
         if (page_whole[!page])
@@ -656,10 +646,8 @@ package tsi_model_pkg;
         out_word[e] = pipe_word[(slot + 1) % 8][e];
       end
       out_position = pipe_position[(slot + 1) % 8];
-      out_round = pipe_round[(slot + 1) % 8];
 
       pipe_position[slot] = position;
-      pipe_round[slot] = round_count;
       for (int s = 0; s < SLICES; s++) begin
         logic [31:0] word;
         logic [1:0] state [2];
@@ -798,10 +786,6 @@ package tsi_model_pkg;
           return 1;
       end
       return 0;
-    endfunction
-
-    function logic [31:0] map_value(int s, int m, int j);
-      return map_word[s][m][j];
     endfunction
 
     function void capture_read_value();
@@ -964,8 +948,8 @@ package tsi_model_pkg;
         return text;
       end
       if (response != expected)
-        return $sformatf("write %08h strobe %04b to %s: expected %s, seen %02b", access_data, access_strobe, reg_name(access_reg),
-          expected == RESP_OKAY ? "OKAY" : "SLVERR", response);
+        return $sformatf("write %08h strobe %04b to %s: expected response %02b, seen %02b", access_data, access_strobe,
+          reg_name(access_reg), expected, response);
       if (access_reg.kind == REG_MAP && swap_pending)
         text = $sformatf("write to %s answered while a swap is pending", reg_name(access_reg));
       else if (access_waits_swap && now - access_accept > longint'(N) + 64)
@@ -1058,10 +1042,6 @@ package tsi_model_pkg;
 
     function void access_abandon();
       access_close();
-    endfunction
-
-    function bit map_is_known(int s, int m, int j);
-      return map_known[s][m][j] && !map_alt_valid[s][m][j];
     endfunction
 
   endclass

@@ -184,11 +184,9 @@ module tsi_tb;
   logic [1:0] last_bresp;
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
-  longint last_accept_cycle;
   longint last_response_cycle;
   bit axi_abort;
   bit irq_check_on;
-  int accepts;
 
   // figures
   longint last_strobe_cycle;
@@ -278,11 +276,9 @@ module tsi_tb;
     last_bresp = '0;
     last_rresp = '0;
     last_rdata = '0;
-    last_accept_cycle = -1;
     last_response_cycle = -1;
     axi_abort = 0;
     irq_check_on = 1;
-    accepts = 0;
     last_strobe_cycle = -100000;
     latency_low = 1000;
     latency_high = -1;
@@ -354,7 +350,6 @@ module tsi_tb;
   endfunction
 
   function automatic void check_egress();
-    bit word_seen;
     if (!model.defined)
       return;
     for (int e = 0; e < STREAMS; e++) begin
@@ -378,7 +373,6 @@ module tsi_tb;
     // port figures
     if (model.out_valid[0] && model.out_start[0]) begin
       if (measure_round_open) begin
-        word_seen = 0;
         for (int p = 0; p < PORTS; p++)
           for (int j = 0; j < N; j++)
             if (delivered[p][j])
@@ -530,8 +524,6 @@ module tsi_tb;
         if (trace)
           $display("trace cycle %0d: write %04h %08h strobe %04b accepted", cycle, s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
         write_accepted = 1;
-        last_accept_cycle = cycle;
-        accepts++;
       end
       if (in_now.arvalid && out.arready) begin
         if (access_open)
@@ -548,8 +540,6 @@ module tsi_tb;
         if (trace)
           $display("trace cycle %0d: read %04h accepted", cycle, s_axi_araddr);
         read_accepted = 1;
-        last_accept_cycle = cycle;
-        accepts++;
       end
       if (access_open && cycle - access_accept > 2 * TIMEOUT)
         bench_fail(cycle, $sformatf("no response to the access to %04h accepted at cycle %0d", access_address, access_accept));
