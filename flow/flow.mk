@@ -113,9 +113,9 @@ SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIER
   SYNTH_BLACKBOXES CORNER ASAP7_USE_VT ADDER_MAP_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS
 FLOORPLAN_VARS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN_Y MACRO_HALO CHANNEL_WIDTH INPUT_STRIP_WIDTH \
   READ_STRIP_MIN_WIDTH PAGE_MACRO_REGEXP DIE_WIDTH DIE_HEIGHT SLICE_CHANNEL EAST_MARGIN ALIGNER_X ALIGNER_MACRO_REGEXP
-PDN_VARS := PDN_M5_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
-GLOBAL_VARS := PLACE_DENSITY M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS SCAN_DOMAINS SCAN_BLOCK_MASTER
-PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
+GLOBAL_VARS := SUPPLY_PIN_LAYER PLACE_DENSITY M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS SCAN_DOMAINS SCAN_BLOCK_MASTER
+PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 LEVEL_SHORT := $(patsubst tsi_%,%,$(LEVEL))
@@ -203,7 +203,7 @@ check: $(B)/4_place.odb
 	@mkdir -p $(B)/logs
 	openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/check_floorplan.log \
 	  $(TSI_ROOT)/scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.out 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|INFO|  )' $(B)/logs/check_floorplan.log; \
+	  grep -E '^(PASS|FAIL|INFO|  - )' $(B)/logs/check_floorplan.log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(B)/logs/check_floorplan.log; then tail -5 $(B)/logs/check_floorplan.out; fi; \
 	  exit $$status
 
@@ -216,7 +216,7 @@ checks-%:
 	@mkdir -p $(B)/logs
 	CHECK_STAGE=$* openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/flow_checks_$*.log \
 	  $(FLOW_SCRIPTS)/flow_checks.tcl > $(B)/logs/flow_checks_$*.out 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|  )' $(B)/logs/flow_checks_$*.log; \
+	  grep -E '^(PASS|FAIL|  - )' $(B)/logs/flow_checks_$*.log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(B)/logs/flow_checks_$*.log; then tail -5 $(B)/logs/flow_checks_$*.out; fi; \
 	  exit $$status
 

@@ -10,7 +10,7 @@ proc verdict {name problems} {
     incr failures
     puts "FAIL $name: [llength $problems] found"
     foreach problem [lrange $problems 0 9] {
-      puts "  $problem"
+      puts "  - $problem"
     }
   }
 }
@@ -87,6 +87,12 @@ verdict "keep-outs of $::env(MACRO_HALO) um around [llength $blocks] blocks" $in
 
 # pin sides and layers
 set misplaced {}
+foreach net {VDD VSS} {
+  set term [$block findBTerm $net]
+  if {$term eq "NULL" || [llength [$term getBPins]] == 0} {
+    lappend misplaced "$net has no pin"
+  }
+}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set supply [expr {[$term getSigType] in {POWER GROUND}}]
@@ -163,7 +169,7 @@ verdict "routing layers up to $top_layer, supplies on $supply_layer" $layer_prob
 proc next_links {net} {
   set found {}
   foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
+    if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
       lappend found [list port $term]
     }
   }

@@ -14,7 +14,7 @@ proc verdict {name problems} {
     incr failures
     puts "FAIL $name: [llength $problems] found"
     foreach problem [lrange $problems 0 19] {
-      puts "  $problem"
+      puts "  - $problem"
     }
   }
 }
@@ -101,8 +101,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# before detailed placement the cells are off their rows, so only the grid itself is traced
+set legal [expr {[lsearch -exact {2_1_scan 2_floorplan 3_pdn 4_1_global} $::env(CHECK_STAGE)] < 0}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}[expr {$legal ? {} : {-floorplanning}}]} message]} {
     lappend unconnected "$net grid: $message"
   }
 }

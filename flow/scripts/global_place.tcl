@@ -3,10 +3,7 @@ source $::env(FLOW_SCRIPTS)/zones.tcl
 
 load_stage $::env(LEVEL_DIR)/3_pdn.odb
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-# M6 alone carries east-west wires over the slice's SRAMs, so its reduction stays small there
-set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
+set_routing
 
 # first placement for the pins, the zones and the chain order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -22,7 +19,8 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 # port buffers, pins beside their cells, then the timing-driven placement
 buffer_ports
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+keep_supply_pins $::env(SUPPLY_PIN_LAYER)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 release_zones
 
 estimate_parasitics -placement

@@ -28,6 +28,35 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# M6 alone carries east-west wires over the slice's SRAMs, so its reduction stays small there
+proc set_routing {} {
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $layers 0.25
+  set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
+}
+
+# pdngen also turns strap ends at the die edge into pins; the supplies come out on the named layer alone
+proc keep_supply_pins {layer} {
+  foreach net {VDD VSS} {
+    foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+      set kept 0
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          incr kept
+        } else {
+          odb::dbBox_destroy $box
+        }
+      }
+      if {$kept == 0} {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+}
+
+# cells added by the stage get their supplies before the database is written
 proc save_stage {name} {
+  global_connect
   write_db $::env(LEVEL_DIR)/$name.odb
 }

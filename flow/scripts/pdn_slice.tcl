@@ -9,7 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails, M5 across everything, sparse M6 straps that are also the block's pins
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
@@ -32,5 +32,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+keep_supply_pins $::env(SUPPLY_PIN_LAYER)
 
 save_stage 3_pdn

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and the M5/M6 grid of the strip and channels, under an M8/M9 mesh over everything
 # V6 and V8 cuts need a wider pitch than pdngen's default arrays to meet the deck's spacing
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
@@ -38,5 +38,6 @@ add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
+keep_supply_pins $::env(SUPPLY_PIN_LAYER)
 
 save_stage 3_pdn

@@ -2,7 +2,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 load_stage $::env(LEVEL_DIR)/4_1_global.odb
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_routing
 estimate_parasitics -placement
 
 # electrical repair, then setup

@@ -57,3 +57,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_p
   puts $summary [format "%8.1f  %s -> %s" [get_property $path slack] $start $end]
 }
 close $summary
+
+# congestion at global route, with the usage of each layer
+set_routing
+tee -file $::env(LEVEL_DIR)/reports/4_place_congestion.rpt -quiet \
+  [list global_route -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/reports/4_place_congestion_map.rpt]

@@ -35,7 +35,7 @@ export READ_STRIP_MIN_WIDTH = 16.0
 export PAGE_MACRO_REGEXP = ^u_bank([0-3])/u_page([01])_(low|high)/
 # registers that the data flow ties to a zone between macro columns, west to east
 export ZONE_CELLS = \
-  {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n*} \
+  {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n* u_config* u_conflict*} \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
   {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
 export MAX_ROUTING_LAYER = M6
@@ -44,6 +44,7 @@ export MACRO_ORIENTATIONS = {_low/} MY {_high/} R0 {^u_map} MY
 export MIN_ROUTING_LAYER = M2
 
 # power grid
+export SUPPLY_PIN_LAYER = M6
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
 export PDN_M6_OFFSET = 2.0

@@ -44,6 +44,7 @@ export MIN_ROUTING_LAYER = M2
 export ZONE_CELLS =
 
 # power grid
+export SUPPLY_PIN_LAYER = M9
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
 export PDN_M6_OFFSET = 2.0
