@@ -17,7 +17,9 @@ if {$::env(ZONE_CELLS) ne ""} {
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # port buffers, pins beside their cells, then the timing-driven placement
-buffer_ports
+with_scan_enable_free {
+  buffer_ports
+}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 keep_supply_pins $::env(SUPPLY_PIN_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -36,6 +36,13 @@ proc set_routing {} {
   set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
 }
 
+# the scan enable is constant in each mode, so buffering it needs the case analysis lifted for a while
+proc with_scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # pdngen also turns strap ends at the die edge into pins; the supplies come out on the named layer alone
 proc keep_supply_pins {layer} {
   foreach net {VDD VSS} {

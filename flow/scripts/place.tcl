@@ -6,7 +6,9 @@ set_routing
 estimate_parasitics -placement
 
 # electrical repair, then setup
-repair_design
+with_scan_enable_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # legal placement

@@ -61,4 +61,4 @@ close $summary
 # congestion at global route, with the usage of each layer
 set_routing
 tee -file $::env(LEVEL_DIR)/reports/4_place_congestion.rpt -quiet \
-  [list global_route -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/reports/4_place_congestion_map.rpt]
+  [list global_route -allow_congestion -verbose -congestion_report_file $::env(LEVEL_DIR)/reports/4_place_congestion_map.rpt]
