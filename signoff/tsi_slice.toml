@@ -26,3 +26,8 @@ name = "fakeram7_256x32"
 lef = "build/platform/asap7/lef/fakeram7_256x32.lef"
 lib = "build/platform/asap7/lib/NLDM/fakeram7_256x32.lib"
 model = ["tb/macros/fakeram7_256x32.sv"]
+
+# the top's aligner buffers, for the top's testbench in which the slice is tested
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
