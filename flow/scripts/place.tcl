@@ -11,9 +11,14 @@ with_scan_enable_free {
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
-# legal placement
+# legal placement, then the slews that legalization moved back into the limits
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+with_scan_enable_free {
+  repair_design
+}
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
