@@ -8,9 +8,9 @@ set_routing
 # first placement for the pins, the zones and the chain order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
-# data-flow zones: west registers, a channel for each port bank, the read side
+# registers held where the data flow puts them
 if {$::env(ZONE_CELLS) ne ""} {
-  hold_in_zones $::env(ZONE_CELLS)
+  hold_in_zones $::env(ZONE_CELLS) $::env(ZONE_BOXES)
 }
 
 # chains by location, ahead of the port buffers so that these stay between port and chain

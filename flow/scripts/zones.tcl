@@ -1,4 +1,14 @@
-# zones are the full-height strips between macro columns, west to east
+# without boxes in um, the zones are the full-height strips between macro columns, west to east
+proc zone_boxes {given} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  if {[llength $given]} {
+    return [lmap box $given {lmap value $box {expr {round($value * $unit)}}}]
+  }
+  set core [$block getCoreArea]
+  return [lmap span [zone_spans] {list [lindex $span 0] [$core yMin] [lindex $span 1] [$core yMax]}]
+}
+
 proc zone_spans {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -25,17 +35,17 @@ proc zone_spans {} {
 }
 
 # registers that the data flow ties to a zone are moved into it, legalized and held while the rest is placed around them
-proc hold_in_zones {patterns} {
+proc hold_in_zones {patterns given} {
   set block [ord::get_db_block]
-  set spans [zone_spans]
-  if {[llength $spans] != [llength $patterns]} {
-    utl::error FLW 40 "[llength $spans] zones between the macro columns, but ZONE_CELLS names [llength $patterns]"
+  set boxes [zone_boxes $given]
+  if {[llength $boxes] != [llength $patterns]} {
+    utl::error FLW 40 "[llength $boxes] zones, but ZONE_CELLS names [llength $patterns]"
   }
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set held_insts {}
   set index 0
-  foreach span $spans zone_patterns $patterns {
-    lassign $span x0 x1
+  foreach box $boxes zone_patterns $patterns {
+    lassign $box x0 y0 x1 y1
     set x0 [expr {$x0 + $margin}]
     set x1 [expr {$x1 - $margin}]
     set held 0
@@ -46,10 +56,11 @@ proc hold_in_zones {patterns} {
       foreach pattern $zone_patterns {
         if {![string match $pattern $name]} continue
         lassign [$inst getLocation] x y
-        set width [[$inst getMaster] getWidth]
-        set clamped [expr {min(max($x, $x0), $x1 - $width)}]
-        if {$clamped != $x} {
-          $inst setLocation $clamped $y
+        set master [$inst getMaster]
+        set new_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set new_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        if {$new_x != $x || $new_y != $y} {
+          $inst setLocation $new_x $new_y
           incr moved
         }
         lappend held_insts $inst

@@ -34,6 +34,7 @@ export INPUT_STRIP_WIDTH = 24.0
 export READ_STRIP_MIN_WIDTH = 16.0
 export PAGE_MACRO_REGEXP = ^u_bank([0-3])/u_page([01])_(low|high)/
 # registers that the data flow ties to a zone between macro columns, west to east
+export ZONE_BOXES =
 export ZONE_CELLS = \
   {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n* u_config* u_conflict*} \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \

@@ -41,7 +41,9 @@ export MAX_ROUTING_LAYER = M7
 export PIN_SIDES = ing* west egr* east * south
 export MACRO_ORIENTATIONS = {^u_align} MY {^u_slice} R0
 export MIN_ROUTING_LAYER = M2
-export ZONE_CELLS =
+# the register file and the AXI slave at the south end of the strip, beside the south pins (box in um)
+export ZONE_CELLS = {u_registers* u_axi*}
+export ZONE_BOXES = {0 2.16 60 14.5}
 
 # power grid
 export SUPPLY_PIN_LAYER = M9
