@@ -39,9 +39,10 @@ platform: $(PLATFORM_COPY)/asap7.sha256
 test-release: platform
 	bash $(TSI_ROOT)/tests/cases/fakeram_256x128/map.sh $(PLATFORM_DIR)
 
-check-release: slice-synth
-	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(wildcard $(TSI_ROOT)/build/tsi_slice/1_synth.v $(TSI_ROOT)/build/tsi_slice/4_place.v \
-	  $(TSI_ROOT)/build/tsi_top/1_synth.v $(TSI_ROOT)/build/tsi_top/4_place.v)
+# every netlist of both levels, synthesized and placed
+check-release: slice-place top-place
+	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(foreach level,tsi_slice tsi_top,\
+	  $(TSI_ROOT)/build/$(level)/1_synth.v $(TSI_ROOT)/build/$(level)/4_place.v)
 
 # slice
 slice-synth: platform
@@ -60,7 +61,8 @@ slice-check: slice-place
 	$(LEVEL_MAKE) LEVEL=tsi_slice check
 
 slice-early: slice-place
-	signoff run $(TSI_ROOT)/signoff/tsi_slice.toml --early $(TSI_ROOT)/build/tsi_slice/4_place.odb
+	signoff run $(TSI_ROOT)/signoff/tsi_slice.toml --early $(TSI_ROOT)/build/tsi_slice/4_place.odb \
+	  --out $(TSI_ROOT)/build/tsi_slice/signoff_early -j $(NUM_CORES)
 
 # top
 top-synth: slice-abstract
@@ -80,7 +82,8 @@ top-check: top-place
 	$(LEVEL_MAKE) LEVEL=tsi_top check
 
 top-early: top-place
-	signoff run $(TSI_ROOT)/signoff/tsi_top.toml --early $(TSI_ROOT)/build/tsi_top/4_place.odb
+	signoff run $(TSI_ROOT)/signoff/tsi_top.toml --early $(TSI_ROOT)/build/tsi_top/4_place.odb \
+	  --out $(TSI_ROOT)/build/tsi_top/signoff_early -j $(NUM_CORES)
 
 # clean slice build through global placement, with the landing checks
 ci-slice:
@@ -178,23 +181,33 @@ $(B)/4_place.stamp: $(B)/4_1_global.odb FORCE
 $(B)/4_place.odb: $(B)/4_place.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/place.tcl,4_place)
 
-$(B)/reports/4_place.rpt: $(B)/4_place.odb $(FLOW_SCRIPTS)/reports.tcl
+# reports
+$(B)/reports.stamp: $(B)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/reports.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(PLACE_VARS)))
+
+$(B)/reports/4_place.rpt: $(B)/reports.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/reports.tcl,reports)
 
 # abstract of the placed slice, one session for each corner
 abstract: $(B)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/$(DESIGN_NAME)_$(corner).lib)
 
-$(B)/$(DESIGN_NAME).lef: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(B)/abstract.stamp: $(B)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_TCL) $(SDC_FILE))
+
+$(B)/$(DESIGN_NAME).lef: $(B)/abstract.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_lef,ABSTRACT_CORNER=LEF)
 
-$(B)/$(DESIGN_NAME)_%.lib: $(B)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(SDC_FILE)
+$(B)/$(DESIGN_NAME)_%.lib: $(B)/abstract.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_$*,ABSTRACT_CORNER=$*)
 
 # layout picture
 picture: $(B)/$(DESIGN_NAME)_placed.png
 
-$(B)/$(DESIGN_NAME)_placed.png: $(B)/4_place.odb $(FLOW_SCRIPTS)/picture.py
-	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_PIXELS_PER_UM=$(PICTURE_SCALE) \
+$(B)/picture.stamp: $(B)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/picture.py,$(PICTURE_SCALE))
+
+$(B)/$(DESIGN_NAME)_placed.png: $(B)/picture.stamp $(B)/4_place.odb
+	PICTURE_ODB=$(B)/4_place.odb PICTURE_PNG=$@ PICTURE_PIXELS_PER_UM=$(PICTURE_SCALE) \
 	  openroad -python -no_init -exit $(FLOW_SCRIPTS)/picture.py > $(B)/logs/picture.out 2>&1 || { tail -5 $(B)/logs/picture.out; exit 1; }
 	@echo "picture $@"
 
