@@ -55,6 +55,7 @@ slice-abstract: platform
 	$(LEVEL_MAKE) LEVEL=tsi_slice abstract
 
 slice: slice-place slice-abstract slice-check
+	$(LEVEL_MAKE) LEVEL=tsi_slice checks-4_place
 	$(LEVEL_MAKE) LEVEL=tsi_slice picture
 
 slice-check: slice-place
@@ -72,6 +73,7 @@ top-place: slice-abstract
 	$(LEVEL_MAKE) LEVEL=tsi_top place
 
 top: top-place top-check
+	$(LEVEL_MAKE) LEVEL=tsi_top checks-4_place
 	$(LEVEL_MAKE) LEVEL=tsi_top picture
 
 pictures:

@@ -60,8 +60,9 @@ lassign [size_of [dict get $aligners 0,low]] buffer_width buffer_height
 for {set port 0} {$port < 4} {incr port} {
   lassign [lindex $bands $port] y0 y1
   set middle [snap_down [expr {($y0 + $y1) / 2}] $grid]
+  # 28 um is off the M4 pin grid, so the lower buffer snaps down and leaves a small gap
   place_macro -macro_name [[dict get $aligners $port,low] getName] \
-    -location [list $::env(ALIGNER_X) [expr {$middle - $buffer_height}]] -orientation MY -exact
+    -location [list $::env(ALIGNER_X) [snap_down [expr {$middle - $buffer_height}] $grid]] -orientation MY -exact
   place_macro -macro_name [[dict get $aligners $port,high] getName] \
     -location [list $::env(ALIGNER_X) $middle] -orientation MY -exact
 }
