@@ -202,6 +202,7 @@ module tsi_tb;
   bit measure_latency;
   bit trace;
   int access_cycles;
+  bit grain_written [N];
 
   // clk and axi_clk, rising edges aligned
 
@@ -938,13 +939,46 @@ module tsi_tb;
     return entry_word(port[0], word[0], port[1], word[1]);
   endfunction
 
+  localparam int EVEN_CONFLICT = 100;
+  localparam int ODD_CONFLICT = 201;
+
+  // map 0 connections at a few positions: a pair, two conflicts and a shared word
+  function automatic logic [31:0] second_entry(int s, int j);
+    case (j)
+      EVEN_CONFLICT: return entry_word(s, 60, s, 61 + s);
+      ODD_CONFLICT: return entry_word((s + 2) % PORTS, 10, (s + 2) % PORTS, 250 - s);
+      150: return entry_word((s + 3) % PORTS, 150 + s, (s + 3) % PORTS, 150 + s);
+      default: return entry_word((s + 1) % PORTS, 200 - s, (s + 2) % PORTS, 9 + 7 * s);
+    endcase
+  endfunction
+
+  // AIS and idle (11) by the parity of the position, which sets bit 1 of every state and differs between positions one address bit apart
+  function automatic logic [1:0] pattern_state(int j, int c);
+    return ($countones(8'(j)) + c) % 2 == 1 ? GRAIN_AIS : GRAIN_IDLE_ALT;
+  endfunction
+
+  // next unwritten position far enough ahead of the calendar for four writes to stay clear of its read
+  task automatic next_grain_position(output int position);
+    position = -1;
+    while (position < 0) begin
+      for (int d = 120; d <= N - 20 && position < 0; d++)
+        if (!grain_written[(model.position + d) % N])
+          position = (model.position + d) % N;
+      if (position < 0)
+        @(cycle_done);
+    end
+    grain_written[position] = 1;
+  endtask
+
   task automatic run_workload();
+    int second [] = '{37, EVEN_CONFLICT, 150, ODD_CONFLICT};
     bit covered [PORTS][N];
     int missing;
     real port_gbps;
     real from_ns;
     real to_ns;
-    cycle_limit = 32000;
+    logic [31:0] value;
+    cycle_limit = 48000;
 
     for (int p = 0; p < PORTS; p++)
       for (int j = 0; j < N; j++)
@@ -964,20 +998,112 @@ module tsi_tb;
     if (missing != 0)
       bench_fail(cycle, $sformatf("bench: the workload maps leave %0d ingress words out", missing));
 
+    // traffic first, and egress compared through every configuration step
     power_up();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_read(conflicts_address(s), 32'h0, "CONFLICTS after reset");
+      expect_read(last_conflict_address(s), 32'h0, "LAST_CONFLICT after reset");
+    end
+    start_calendar();
+    align_ports(10, 23, 36, 49);
+
+    // workload connections in map 1, every grain idle
     for (int s = 0; s < SLICES; s++)
       for (int j = 0; j < N; j++)
         reg_write(map_address(s, j), workload_entry(s, j));
+    for (int s = 0; s < SLICES; s++)
+      expect_read(map_address(s, 60 * s + 7), workload_entry(s, 60 * s + 7), "standby map 1");
     request_swap();
     wait_swap_done();
-    for (int s = 0; s < SLICES; s++)
-      for (int j = 0; j < N; j++)
-        reg_write(grain_address(s, j), grain_word(GRAIN_NORMAL, GRAIN_NORMAL));
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[IRQ_CONFLICT])
+      bench_fail(cycle, "IRQ_STATUS.CONFLICT set with every grain idle");
 
-    start_calendar();
-    align_ports(10, 23, 36, 49);
+    // map 0 read back between grain and counter reads
+    foreach (second[i])
+      for (int s = 0; s < SLICES; s++)
+        reg_write(map_address(s, second[i]), second_entry(s, second[i]));
+    foreach (second[i])
+      for (int s = 0; s < SLICES; s++) begin
+        expect_read(map_address(s, second[i]), second_entry(s, second[i]), "standby map 0");
+        expect_read(grain_address(s, second[i]), 32'h0, "GRAIN before it is written");
+        reg_read(conflicts_address(s), value);
+      end
+
+    // map 0 active, conflicts at an odd and an even position in every slice
+    request_swap();
+    wait_swap_done();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_CONFLICT);
+    foreach (second[i])
+      for (int s = 0; s < SLICES; s++)
+        write_grain(s, second[i], GRAIN_NORMAL, GRAIN_NORMAL);
+    wait_rounds(1);
+    wait_position(ODD_CONFLICT + 10);
+    for (int s = 0; s < SLICES; s++)
+      expect_read(last_conflict_address(s), 32'h8000_0000 | ODD_CONFLICT, "LAST_CONFLICT after the odd position");
+    wait_position(EVEN_CONFLICT + 10);
+    for (int s = 0; s < SLICES; s++)
+      expect_read(last_conflict_address(s), 32'h8000_0000 | EVEN_CONFLICT, "LAST_CONFLICT after the even position");
+    for (int s = 0; s < SLICES; s++)
+      reg_read(conflicts_address(s), value);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[IRQ_CONFLICT])
+      bench_fail(cycle, "IRQ_STATUS.CONFLICT not set by a conflict");
+
+    // map 1 again, read back and partly rewritten while on standby
+    foreach (second[i])
+      for (int s = 0; s < SLICES; s++)
+        expect_read(map_address(s, second[i]), workload_entry(s, second[i]), "standby map 1 behind normal grains");
+    for (int s = 0; s < SLICES; s++) begin
+      reg_write(map_address(s, 64 + s), workload_entry(s, 64 + s));
+      expect_read(map_address(s, 64 + s), workload_entry(s, 64 + s), "standby map 1 rewritten");
+    end
+    request_swap();
+    wait_swap_done();
+
+    // slices 0 and 1 cleared by a write once the conflicts have stopped, slices 2 and 3 later by the core reset
+    for (int s = 0; s < 2; s++) begin
+      reg_write(conflicts_address(s), 32'hFFFF_FFFF);
+      expect_read(conflicts_address(s), 32'h0, "CONFLICTS after a clear");
+      expect_read(last_conflict_address(s), 32'h0, "LAST_CONFLICT after a clear");
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'hFF);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[IRQ_CONFLICT])
+      bench_fail(cycle, "IRQ_STATUS.CONFLICT set again after the conflicts stopped");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // slice 0 to the parity pattern and the others to normal
+    // slice 0 is written first at each position, and a grain write that leaks into another slice then overwrites it visibly
+    for (int j = 0; j < N; j++)
+      grain_written[j] = 0;
+    for (int k = 0; k < N; k++) begin
+      int j;
+      next_grain_position(j);
+      write_grain(0, j, pattern_state(j, 0), pattern_state(j, 1));
+      for (int s = 1; s < SLICES; s++)
+        write_grain(s, j, GRAIN_NORMAL, GRAIN_NORMAL);
+    end
+    wait_rounds(1);
+    foreach (second[i])
+      expect_read(map_address(0, second[i]), second_entry(0, second[i]), "standby map 0 after grain writes");
+
+    // slice 0 normal, while every port loses lock once and locks again
+    inject_fault(0, FAULT_GAP, 100);
+    inject_fault(1, FAULT_EXTRA_START, 150);
+    inject_fault(2, FAULT_NO_START, 0);
+    inject_fault(3, FAULT_GAP, 3);
+    for (int j = 0; j < N; j++)
+      grain_written[j] = 0;
+    for (int k = 0; k < N; k++) begin
+      int j;
+      next_grain_position(j);
+      write_grain(0, j, GRAIN_NORMAL, GRAIN_NORMAL);
+    end
+
+    // throughput and latency
     measure_latency = 1;
-    wait_rounds(2);
+    wait_rounds(1);
     wait_position(0);
     wait_cycles(LATENCY + 2);
     from_ns = $realtime;
@@ -988,16 +1114,22 @@ module tsi_tb;
     wait_rounds(1);
     measure_latency = 0;
 
-    for (int s = 0; s < SLICES; s++) begin
-      logic [31:0] value;
+    for (int s = 0; s < SLICES; s++)
       reg_read(conflicts_address(s), value);
+    reg_read(ADDR_CAL_ERRORS, value);
+    for (int p = 0; p < PORTS; p++)
+      reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
+
+    // every grain normal before the core reset and idle after it
+    core_reset_pulse(16);
+    wait_core_running();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_read(conflicts_address(s), 32'h0, "CONFLICTS after a core reset");
+      expect_read(last_conflict_address(s), 32'h0, "LAST_CONFLICT after a core reset");
     end
-    begin
-      logic [31:0] value;
-      reg_read(ADDR_CAL_ERRORS, value);
-      for (int p = 0; p < PORTS; p++)
-        reg_read(ADDR_ALIGN_STATUS + 16'(4 * p), value);
-    end
+    start_calendar();
+    wait_rounds(2);
+    wait_cycles(LATENCY + 2);
 
     if (measure_rounds == 0) begin
       bench_fail(cycle, "no egress round was measured");
