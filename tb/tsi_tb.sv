@@ -23,8 +23,8 @@ module tsi_tb;
 
   // clocks, resets and ports
 
-  logic clk;
-  logic axi_clk;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
   logic rst_n;
   logic axi_rst_n;
   logic round_start;
@@ -209,8 +209,6 @@ module tsi_tb;
   initial begin
     longint half_periods;
     real half;
-    clk = 1'b0;
-    axi_clk = 1'b0;
     period_ns = 0.943;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
