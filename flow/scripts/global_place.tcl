@@ -22,7 +22,11 @@ with_scan_enable_free {
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 keep_supply_pins $::env(SUPPLY_PIN_LAYER)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  global_placement -timing_driven -routability_driven -routability_use_grt -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 release_zones
 
 estimate_parasitics -placement

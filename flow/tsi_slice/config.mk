@@ -56,6 +56,7 @@ export SCAN_BLOCK_MASTER =
 
 # placement
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
 export M6_ADJUSTMENT = 0.10
 export SETUP_SLACK_MARGIN = 0
 

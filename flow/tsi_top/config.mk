@@ -59,6 +59,8 @@ export SCAN_BLOCK_MASTER = tsi_slice
 
 # placement
 export PLACE_DENSITY = 0.60
+# the strip and channels carry no routing pressure; in routability mode the cells spread and took 1,400 more buffers
+export GPL_ROUTABILITY_DRIVEN = 0
 export M6_ADJUSTMENT = 0.25
 export SETUP_SLACK_MARGIN = 0
 
