@@ -1,11 +1,11 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, and DR-11 to DR-13 in a second review of the design. Testbench runs are named by their ``+test`` argument. A status of planned means that the run has not been made yet.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, and DR-11 to DR-13 in a second review of the design. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 16 8
+   :widths: 6 30 8 26 20 10
 
    * - ID
      - Failing case
@@ -17,38 +17,38 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - A bank register drives the data input of the page macro beside it. With the macro clocked 60 ps after the register, hold at FF needs 60 + 50 + 8 = 118 ps against 30 to 60 ps of clock-to-output and wire, so each of the 1,268 macro inputs of a slice needs four to eight hold buffers.
      - serious
      - The SRAM clock pins are taken about 60 ps ahead of the leaves that drive their inputs, and the read cycle gains the 60 ps.
-     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers
-     - planned
+     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers. The trial run (5_cts_clock.rpt, parasitics estimated from placement) puts the page clock pins 51 to 74 ps and the map clock pins 26 to 37 ps ahead at FF, with a worst macro-input hold slack of 39.8 ps and 625 hold buffers in the slice.
+     - trial passes, open until the clock tree is a flow stage
    * - DR-2
      - After a completed write, the request, the acknowledge and their registered copies are all 1. A core reset alone clears only the core's copies, so the core replays the held write after release. An AXI reset alone clears only the AXI ends, so the slave drives BVALID with no transaction outstanding.
      - serious
      - Each side registers the other's reset, and either reset clears both ends of the handshake. An accepted access cut off by a core reset is answered with SLVERR, a core access cut off by ``axi_rst_n`` finishes without an acknowledge, and the ready outputs stay low until both sides are out of reset and idle.
      - testbench runs reset_alone and reset_together
-     - planned
+     - covered, passes
    * - DR-3
      - After a core reset and before the first ``round_start``, software sets the swap bit and then writes a map word. The swap waits for a round boundary that never comes, the map write waits for the swap, and the slave, which holds one transaction, hangs on all later accesses.
      - serious
-     - While the calendar is stopped, a swap takes effect in the cycle after the request.
+     - While the calendar is stopped, a swap takes effect without waiting for a round boundary and is complete by the time its write response is taken.
      - testbench run swap
-     - planned
+     - covered, passes
    * - DR-4
      - Calendar 1 carries port 0 word 33 at position 10, and the calendar 0 half of that map word is blank (port 0 word 0) behind an idle grain. The conflict check gives the bank to calendar 0, so calendar 1 sends idle in each round, and the arbitrary maps after power-up raise about 64 false conflicts a round in each slice.
      - serious
      - Only a normal grain with a word index below N requests its bank.
      - testbench run conflict
-     - planned
+     - covered, passes
    * - DR-5
      - Position N-1 reads page P at edge 5, and one cycle later the write of position 0 of the next round restarts the health record of P. The substitution for N-1 at edge 7 sees the new record, so a port that lost lock sends a word of a bad round as data.
      - serious
      - The health bit of the source port is sampled with the read at edge 5 and carried with the data.
      - testbench run align, with AIS checked at each position including N-1
-     - planned
+     - covered, passes
    * - DR-6
      - ``round_start`` arrives at position 100 while page P is being written. If the page toggles, P holds words 0 to 100 of one round and the rest of an older round and reads as good. If it does not toggle, egress repeats a round.
      - serious
      - A re-phase toggles the page, the page that was cut short never gets its complete flag, and the aligners hunt again, so egress carries AIS until whole rounds are written.
      - testbench run round_start (early, late, missing and repeated strobes)
-     - planned
+     - covered, passes
    * - DR-7
      - The SRAM Liberty of the kit puts 1.345 pJ on each clock edge, about 262 mW for the 80 macros against 110.4 mW by budget, and sign-off adds the budget on top. At about 2.7 W/mm2 the top grid misses its share of the IR drop.
      - serious
@@ -59,8 +59,8 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - Over the port banks the macros block M1 to M4 and M5 runs north and south, so M6 alone carries about 765 east-west wires between groups 0 and 1. Stock straps leave about 1,150 tracks, and a global-route reduction of a quarter leaves about 860.
      - minor
      - Sparse M6 straps over the groups, the macro supply pins reached from M5, and a small M6 reduction.
-     - slice global route, with the M6 overflow and the congestion map
-     - planned
+     - slice global route after placement (4_place_congestion.rpt, with the map in 4_place_congestion_map.rpt). M6 is 42.2% used after an 11.5% reduction, with no overflow on any layer.
+     - passes at placement, to be repeated after the clock tree
    * - DR-9
      - With ``clk`` at 10 ns in shift, an ``axi_clk`` declared as divided by two is timed at 20 ns, so chain 8 and its ports are timed at half the shift rate.
      - minor
@@ -72,22 +72,22 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - minor
      - The order is specified (enable a grain after the swap is done, and set it idle before a swap that disconnects it), and so is the outcome of the wrong order.
      - testbench run swap, with both orders
-     - planned
+     - covered, passes
    * - DR-11
      - With a lead of 40, a fault at word 3 of ingress round R+1 arrives while the last 40 words of the complete round R are still being read out of the aligner buffer. A single health bit per port marks those words bad, and the page record turns all of round R into AIS.
      - serious
      - Each aligner keeps one health bit per calendar page and tags each round with the page into which it will be written, so a fault clears only the bit of its own round.
      - testbench run align
-     - planned
+     - covered, passes
    * - DR-12
      - Block sign-off timed ``clk`` and ``axi_clk`` as if their pins had no skew. On the chip the clock controller and its wiring leave some skew, so hold can fail on paths between the two clocks.
      - serious
      - A pin-skew limit of 30 ps is added to the setup and hold uncertainty between the two clocks in both directions, and the integration notes state the limit.
-     - sign-off timing of the top in func mode at FF, paths between ``clk`` and ``axi_clk``
-     - planned
+     - the inter-clock uncertainty in the func and shift constraints of the top (hold 38 ps in both modes, setup 86.6 and 58.3 ps in func and 330 ps in shift), and sign-off timing of the top at FF
+     - in the constraints, timing planned
    * - DR-13
      - The AXI side sees ``rst_n`` later than the core does, so the slave could accept an address after the core had entered reset.
      - serious
      - A three-stage core reset pipeline. The AXI side takes its first stage and drops its ready outputs before the core enters reset two stages later, and the delay is counted in the minimum reset length.
      - testbench runs reset_alone and reset_together
-     - planned
+     - covered, passes

@@ -58,7 +58,7 @@ VDD and VSS are brought out on the M9 power mesh of the block. The static IR dro
 Hand-off views
 --------------
 
-The Makefile of the repository builds these views from a checkout and the installed tools.
+The targets below are defined in the Makefile of the repository (through ``flow/flow.mk``) and build the views that exist so far from a checkout and the installed tools. Their output goes to ``build/tsi_slice`` and ``build/tsi_top``. The flow does not yet route either level, so the views that need a routed database are not yet built, and the slice views below come from the placed slice.
 
 .. list-table::
    :header-rows: 1
@@ -68,35 +68,45 @@ The Makefile of the repository builds these views from a checkout and the instal
      - ``tsi_slice``
      - Use
    * - GDS
-     - yes, with the slices
-     - yes
+     - not yet built
+     - not yet built
      - chip assembly, DRC and LVS
    * - LEF abstract
-     - yes
-     - yes
-     - chip floorplan and routing
-   * - Liberty, SS and FF
-     - yes
-     - yes
+     - not yet built
+     - ``make slice-abstract`` (``tsi_slice.lef``)
+     - chip floorplan and routing, and the top's own flow
+   * - Liberty
+     - not yet built
+     - ``make slice-abstract`` (``tsi_slice_SS.lib``, ``tsi_slice_FF.lib``, ``tsi_slice_TT.lib``)
      - chip timing
    * - netlist
-     - yes, slices as instances
-     - yes
-     - LVS and gate-level simulation
+     - ``make top-synth`` (``1_synth.v``), ``make top-place`` (``4_place.v``, slices as instances)
+     - ``make slice-synth`` (``1_synth.v``), ``make slice-place`` (``4_place.v``, with scan chains)
+     - LVS and gate-level simulation, from the routed netlist once it is built
    * - SPEF
-     - yes
-     - yes
+     - not yet built
+     - not yet built
      - chip timing with the parasitics of the block
    * - SDC, func and shift
-     - yes
-     - yes
+     - ``constraints/tsi_top_func.sdc``, ``constraints/tsi_top_shift.sdc``
+     - ``constraints/tsi_slice_func.sdc``, ``constraints/tsi_slice_shift.sdc``
      - the clocks, budgets and exceptions that the block was closed with
-   * - memory release script
-     - one for both levels
-     -
-     - applied to the chip's copy of the kit
 
-The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view (``scripts/memory_release.py --kit KIT --out FOLDER`` writes the released platform to ``FOLDER/asap7``). The script deletes the ``fakeram_256x128`` views, so an instance of the withdrawn shape fails to map, and drops the placeholder power from the SRAM Liberty of the kit. ``scripts/check_no_256x128.py`` fails on any instance of the withdrawn shape in a netlist and can be run on the chip netlist. Timing through the SRAMs in the hand-off Liberty rests on typical-only SRAM views with a 10% derate and is an estimate.
+The SDC files are sources and are handed off as they stand. ``make slice`` and ``make top`` run each level through placement with its floorplan and flow checks and its layout picture.
+
+The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view (``scripts/memory_release.py --kit KIT --out FOLDER`` writes the released platform to ``FOLDER/asap7``). The script deletes the ``fakeram_256x128`` views, so an instance of the withdrawn shape fails to map, and drops the placeholder power from the SRAM Liberty of the kit. ``scripts/check_no_256x128.py`` fails on any instance of the withdrawn shape in a netlist and can be run on the chip netlist. Timing through the SRAMs in the slice Liberty rests on typical-only SRAM views with a 10% derate and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make platform``
+     - writes the released copy of the kit to ``build/platform/asap7``
+   * - ``make test-release``
+     - shows that an instance of ``fakeram_256x128`` fails to map against the released copy
+   * - ``make check-release``
+     - runs ``scripts/check_no_256x128.py`` on the synthesized and placed netlists of both levels
 
 Scan test
 ---------
@@ -111,7 +121,7 @@ A connection sends word w of ingress port p at position j of egress stream e, wh
 #. Check that the other calendar of slice s at position j does not name port p with a word other than w, unless its grain is idle or AIS. Otherwise calendar c would lose the conflict and send idle.
 #. Read SWAP until SWAP.SWAP is 0. A map write issued while a swap is pending is held for up to one round, and the slave takes no other access meanwhile.
 #. Write MAP[j] in the window of slice s with calendar c's entry set to port p and word w. The write reaches the standby map.
-#. Write 1 to SWAP.SWAP. All four slices take the new map at the next round boundary, or within a few cycles while the calendar is stopped.
+#. Write 1 to SWAP.SWAP. All four slices take the new map at the next round boundary, or, while the calendar is stopped, before the write response is taken.
 #. Wait until SWAP.SWAP reads 0, or for IRQ_STATUS.SWAP_DONE when it is enabled in IRQ_ENABLE, and then clear it by writing 1.
 #. Write GRAIN[j] of slice s with calendar c's field set to normal (01). The grain carries data from its next read.
 #. Write the same MAP[j] word again. It now reaches the new standby map, which was the active map before the swap, so both maps hold the connection for the next change.

@@ -3,7 +3,7 @@ Interface
 
 Advection-TSI takes four ingress ODU4 streams of 128-bit words and drives eight egress streams. Every egress calendar position carries any word of any ingress port from the previous round, or the idle or AIS pattern. This page gives what is seen at the ports and registers of ``tsi_top`` and of the hardened partition ``tsi_slice``, cycle by cycle, to the level a testbench needs.
 
-N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round (128 to 256, default 256). All times are in cycles of ``clk`` unless ``axi_clk`` is named.
+N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round (128 to 256, and 256 in this design). All times are in cycles of ``clk`` unless ``axi_clk`` is named.
 
 Clocks and edges
 ----------------
@@ -238,7 +238,9 @@ Each slice holds an active and a standby map of N words. Map word j holds both c
    * - other
      - reserved, written as 0 and read as 0
 
-Software writes the standby map through the map window, then writes 1 to SWAP.SWAP. While the calendar runs, all four slices make the standby map active at the next round boundary together, so every egress round is read wholly from one map. While the calendar is stopped the change happens within a few cycles. SWAP.SWAP reads 1 until the change and 0 after it, SWAP.ACTIVE then shows the new active map, and IRQ_STATUS.SWAP_DONE is set. Writing 0 to SWAP.SWAP does nothing, and so does writing 1 while a swap is pending.
+The slice stores only the entry fields, so the reserved bits read as 0 in every map word, including words not written since power-up.
+
+Software writes the standby map through the map window, then writes 1 to SWAP.SWAP. While the calendar runs, all four slices make the standby map active at the next round boundary together, so every egress round is read wholly from one map. A re-phase is a round boundary, so a swap that is pending at a re-phase takes effect at the position 0 that the re-phase sets. While the calendar is stopped, the swap is complete by the edge at which its write response is taken. If the first ``round_start`` arrives between the address handshake of the write and the taking of its response, the new map is active either from the first round or from the second. SWAP.SWAP reads 1 until the change and 0 after it, SWAP.ACTIVE then shows the new active map, and IRQ_STATUS.SWAP_DONE is set. Writing 0 to SWAP.SWAP does nothing, and so does writing 1 while a swap is pending.
 
 A map access reaches only the standby map. One that arrives while a swap is pending waits until the swap is done and then reaches the new standby map. Its response is delayed by up to one round. Status and other register accesses are not delayed by a pending swap.
 
@@ -249,12 +251,12 @@ Register access
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It accepts a read by raising ``s_axi_arready`` for one cycle. When the slave is idle and both a write (both valids) and a read are pending, the write is taken first. A new address is accepted only after the response of the last one has been taken. Ready is raised only in answer to a valid that is already high, one or more cycles later.
 
-A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set. Writes to read-only fields are ignored.
+A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set, except that every write to a counter clears it (see Registers). Writes to read-only fields are ignored.
 
 Registers
 ---------
 
-Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s. Reset values are those after ``rst_n``. Counters saturate at their largest value, and any write to the register clears them.
+Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s. Reset values are those after ``rst_n``. Counters saturate at their largest value. Every write to the register of a counter clears the counter, whatever its byte strobes. An event at the same edge as the clear is counted after the clear, so the counter then holds that event.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +342,30 @@ Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s
 
 IRQ_STATUS.CONFLICT is set by a conflict in any slice. Map contents are not cleared by any reset, so the active map holds arbitrary words after power-up. With every grain idle that causes no conflict.
 
+Each status field follows its event by the number of ``clk`` cycles in the table below, at most 6, counted from the edge named there. A read returns the register as it stood after one ``clk`` edge between its address handshake and its response. ``irq`` is registered on ``axi_clk`` from IRQ_STATUS and IRQ_ENABLE, so it follows a change of either within 2 ``clk`` cycles and an event within 8. After a write to IRQ_STATUS or IRQ_ENABLE, ``irq`` shows the new value from the cycle in which ``s_axi_bvalid`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counted from
+     - Fields and delay in ``clk`` cycles
+   * - calendar start or re-phase
+     - the edge that samples ``round_start``
+     - CAL_STATUS 0, CAL_ERRORS and IRQ_STATUS.CAL_ERROR 1
+   * - lock taken
+     - the edge that samples the start
+     - ALIGN_STATUS.LOCKED and LEAD 1
+   * - drop of lock
+     - the edge that samples the faulty ingress word, or the re-phasing ``round_start``
+     - ALIGN_STATUS.LOCKED 1, LOSSES and IRQ_STATUS.LOCK_LOST 2
+   * - conflict
+     - edge 0 of its position
+     - CONFLICTS and LAST_CONFLICT 5, IRQ_STATUS.CONFLICT 6
+   * - swap while the calendar runs
+     - edge 0 of the position 0 at which it takes effect
+     - SWAP.SWAP, SWAP.ACTIVE and IRQ_STATUS.SWAP_DONE 2
+
 Resets
 ------
 
@@ -347,7 +373,7 @@ Both resets are synchronous and active low. ``rst_n`` must be held low for at le
 
 ``rst_n`` sampled low at edge r clears the core from edge r+3 on: the calendar stops, every aligner hunts, the maps' active select returns to map 0, every grain becomes idle, counters and interrupt state clear, and egress valid falls. Memory contents are kept. The AXI slave accepts no address at any ``axi_clk`` edge after r+2, and accepts none again until the core is out of reset and idle. An access that it had accepted and that the core had not finished is answered with SLVERR. After ``rst_n`` is sampled high at edge q, the core runs from edge q+3.
 
-``axi_rst_n`` clears only the AXI front end. Traffic, the calendar, the aligners and every register keep running and keep their values. A core access that had started finishes, its acknowledge is dropped, and no response is driven for it. After the reset no response is driven without an outstanding transaction. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until both sides are out of reset and idle.
+``axi_rst_n`` clears only the AXI front end. Traffic, the calendar, the aligners and every register keep running and keep their values. A core access that had started finishes, its acknowledge is dropped, and no response is driven for it. This includes a write whose handshake completes at the edge that samples ``axi_rst_n`` low. Once ``s_axi_awready`` and ``s_axi_wready`` are high, the slave takes the address, data and strobes at the next ``axi_clk`` edge whatever ``axi_rst_n``, ``s_axi_awvalid`` and ``s_axi_wvalid`` show there, and the core carries the write out. After the reset no response is driven without an outstanding transaction. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until both sides are out of reset and idle.
 
 Ingress words are ignored while the core is in reset, since the aligners hunt and the calendar is stopped.
 
@@ -418,6 +444,6 @@ Slice ports
    * - ``stat_conflict``
      - out
      - 1
-     - one-cycle pulse for each conflict
+     - high from edge 5 to edge 6 of each position with a conflict, however many calendars are counted
 
 The top decodes every address. It sends a slice only valid accesses, one at a time, and never a map access while a swap is pending. A write to CONFLICTS clears it and LAST_CONFLICT. The slice writes map words with the reserved bits zero.

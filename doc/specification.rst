@@ -3,7 +3,7 @@ Specification
 
 Advection-TSI is the ODU multicast time-slot interchange of the OTN switch chip, which switches 2.4 Tb/s through six instances of it. One instance takes four ingress ODU4 streams of 128-bit words, writes one round of each stream into slot pages, and drives eight egress streams. At each calendar position an egress stream carries any word of any ingress port from the previous round, so a tributary can be bridged to a working and a protect path, or dropped and continued. The block is closed on ASAP7 at 1.06 GHz (943 ps) with the memory release that withdraws the 256x128 single-port shape. Each former slot buffer is built from two 256x64 macros that are read with one address in one cycle, so the read latency is unchanged.
 
-The ports, registers and cycle behaviour are specified in Interface. N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round (128 to 256, planned 256).
+The ports, registers and cycle behaviour are specified in Interface. N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round. The accepted range is 128 to 256, and the block is built with 256.
 
 Levels and partitions
 ---------------------
@@ -14,23 +14,28 @@ Levels and partitions
    * - Level
      - Module
      - Instances
-     - Cells, estimate
+     - Cells, planned
+     - Cells, measured
      - Cells, limit
      - Routing
    * - top
      - ``tsi_top``
      - 1
      - 14,000 of its own
+     - 6,687 of its own, placed
      - 28,000
      - M1 to M7, power mesh on M8 and M9
    * - hardened partition
      - ``tsi_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 22,000
+     - 11,718 synthesized, 13,767 placed
      - 44,000
      - M1 to M6, supplies brought out on M6
 
-The top holds the four ingress aligners, the calendar and page counters, the write bus, the AXI4-Lite slave and the register file. A slice holds the slot pages of all four ingress ports, the two connection maps and the per-grain egress state for its two egress calendars, and the read pipeline. Egress stream e is driven by slice e/2 (rounded down), calendar e mod 2. The estimate for the whole block is 4 x 22,000 + 14,000 = 102,000 cells, and the limit of each level is twice its estimate.
+The top holds the four ingress aligners, the calendar and page counters, the write bus, the AXI4-Lite slave and the register file. A slice holds the slot pages of all four ingress ports, the two connection maps and the per-grain egress state for its two egress calendars, and the read pipeline. Egress stream e is driven by slice e/2 (rounded down), calendar e mod 2.
+
+The plan estimated 102,000 cells (4 x 22,000 + 14,000), and the limit of each level was set at twice its estimate. The first synthesis of the slice at N = 256, the top of the range, gives about 10,900 logic cells, or 11,718 with buffers and ties. The estimate is corrected to this measured size. The design is neither padded to the old estimate nor cut in function, and the limits are kept. The placed counts include the scan flops and the buffers added during placement, and exclude taps and macros. The top's 6,687 placed cells are its own logic (1,483 scan flops and 2,351 buffers among them), without the slices and the aligner buffers. With 13,767 placed cells in each slice, the block has 4 x 13,767 + 6,687 = 61,755. These counts come from the placement of the trial netlist and will be replaced by the figures at RTL freeze.
 
 Clocks and modes
 ----------------
@@ -77,14 +82,16 @@ Each ingress port carries one 128-bit word a cycle, which is 128 bit x 1.0604 GH
 Calendar
 ~~~~~~~~
 
-The calendar counter in the top runs positions 0 to N-1, one a cycle, with a page bit that toggles at each wrap and a running flag. ``round_start`` has no input register. The counter takes position 0 at the edge that samples the strobe, and the 380 ps input budget leaves the rest of the cycle for the next-state logic of the counter. The counter registers drive ``cal_position``, ``cal_page``, ``cal_run`` and ``cal_swap`` to the slices directly, and they also give the read address of the aligner buffers. Edge 0 of a position is the edge at which the counter takes it.
+The calendar counter in the top runs positions 0 to N-1, one a cycle, with a page bit and a running flag. The page bit is 0 after reset and stays 0 through the first round, because the start does not toggle it. It toggles at every wrap and at every re-phase. ``round_start`` has no input register. The counter takes position 0 at the edge that samples the strobe, and the 380 ps input budget leaves the rest of the cycle for the next-state logic of the counter. The counter registers drive ``cal_position``, ``cal_page``, ``cal_run`` and ``cal_swap`` to the slices directly. Edge 0 of a position is the edge at which the counter takes it.
 
-Start, wrap and re-phase follow Interface, section Calendar. On a re-phase the counter takes position 0, the page bit toggles, CAL_ERRORS counts one, and a one-cycle re-phase pulse reaches the four aligners. The page that was cut short is left without its complete flag in the slices (see Page health record), so it is read as AIS by every calendar.
+The calendar also holds the read pointer of the aligner buffers. It is a free-running 6-bit register that advances at every edge, so it changes at edge 0 together with the position and runs on across wraps and re-phases. The pointer cannot be taken from the low bits of the position, because N need not be a multiple of the 64-word buffer. At each position 0 the calendar also registers the pointer value that will be due at the next position 0, which is its value at this position 0 plus N, modulo 64.
+
+Start, wrap and re-phase follow Interface, section Calendar. On a re-phase the counter takes position 0, the page bit toggles, CAL_ERRORS counts one, and a one-cycle re-phase pulse reaches the four aligners. The read pointer is not disturbed. The page that was cut short is left without its complete flag in the slices (see Page health record), so it is read as AIS by every calendar.
 
 Aligners
 ~~~~~~~~
 
-Each aligner (``u_align0`` to ``u_align3``) registers its ingress port and writes each valid word, one edge after sampling it, into a 64-word circular buffer at address k mod 64, where k is the word index in the round. The buffer is a pair of ``fakeregfile_64x64`` two-port macros (``u_buffer_low`` for bits 63:0 and ``u_buffer_high`` for bits 127:64). The read address is bits 5:0 of the calendar position, taken from the counter register and sampled by the macros at edge 1. The word and its health bit are registered at edge 2 in the write-bus launch register.
+Each aligner (``u_align0`` to ``u_align3``) registers its ingress port and writes each valid word in lock, one edge after sampling it, into a 64-word circular buffer. The buffer is a pair of ``fakeregfile_64x64`` two-port macros (``u_buffer_low`` for bits 63:0 and ``u_buffer_high`` for bits 127:64). The read address is the read pointer of the calendar, sampled by the macros at edge 1. An aligner that takes lock writes word 0 at the pointer value due at the next position 0, and each later word at the next address, wrapping at 64. Word k of a round therefore lands at the address that the pointer holds at position k of the next calendar round, for any N. The word and its health bit are registered at edge 2 in the write-bus launch register.
 
 A hunting aligner takes a start seen in its input register when 4 <= N - c <= 56, where c is the position that the counter took at the same edge that sampled the start. The lead is then L = N - c, and it is kept in ALIGN_STATUS.LEAD. With the start sampled at edge s, word k is written at edge s + k + 1 and read at edge s + L + k + 1. The write must come before the read, so L >= 1. Word k + 64 overwrites the same address at edge s + k + 65, so L <= 63. The hardware therefore takes leads of 1 to 63 cycles, and the accepted window of 4 to 56 leaves 3 cycles at the short end and 7 at the long end. Lock, loss of lock and the outcome at egress are specified in Interface, section Ingress and alignment.
 
@@ -95,7 +102,7 @@ The second bit is needed because the rounds overlap in the buffer. With a lead o
 Write bus
 ~~~~~~~~~
 
-The launch registers drive 512 data bits (port p in bits 128p+127 to 128p) and 4 health bits to all four slices in each cycle. The spine runs north and south in the west strip of the top, up to about 380 um from the launch registers to slice 0. Each bit lands on two page macros (page 0 and page 1 of its port and half) in each slice. A slice registers the bus at its west edge at edge 3, and each port bank registers its 128 bits again beside its macros at edge 4, so the write page macros write word j at edge 5. That is the edge at which the read for position j samples the other page. The alignment comes from the aligner read address, which is taken at edge 0 like the map read, so no delay register is spent on the 512-bit bus.
+The launch registers drive 512 data bits (port p in bits 128p+127 to 128p) and 4 health bits to all four slices in each cycle. The spine runs north and south in the west strip of the top, up to about 380 um from the launch registers to slice 0. Each bit lands on two page macros (page 0 and page 1 of its port and half) in each slice. A slice registers the bus at its west edge at edge 3, and each port bank registers its 128 bits again beside its macros at edge 4, so the write page macros write word j at edge 5. That is the edge at which the read for position j samples the other page. The alignment comes from the read pointer, which changes at edge 0 like the position that addresses the map, so no delay register is spent on the 512-bit bus.
 
 Port banks
 ~~~~~~~~~~
@@ -109,7 +116,7 @@ Maps and grain state
 
 Two ``fakeram7_256x32`` macros hold map 0 and map 1 (``u_map.u_map0`` and ``u_map.u_map1``). The active map is read at edge 2 with address j, and the standby map serves the configuration bus. The map word is laid out as in Interface, section Maps and swap.
 
-The grain state is held in flops, two bits per position and calendar (N x 2 x 2 = 1,024 flops at N = 256), reset to idle and written over the configuration bus. The state of position j is selected by the position registered at edge 2 and registered at edge 3. The four flops of each position are clocked through a ``tsi_clock_gate`` wrapper of their own. The gate is enabled by a configuration write to the position and by the reset, which clears the state through the gates, and its test enable is ``scan_en``. These gates are the clock gating of the block.
+The grain state is held in flops, two bits per position and calendar (N x 2 x 2 = 1,024 flops at N = 256), reset to idle and written over the configuration bus. The state of position j is selected by the position registered at edge 2 and registered at edge 3. The four flops of each position are clocked through a ``tsi_clock_gate`` wrapper of their own, so a slice has 256 gates of four flops each. The gate is enabled by a configuration write to the position and by the reset, which clears the state through the gates, and its test enable is ``scan_en``. The only other gates in the block are two in the register file of the top. One clocks the access registers (write flag, address, write data and strobes) when an access starts, and the other clocks the response registers (read data and error flag) when it finishes.
 
 Port conflicts and substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,7 +129,7 @@ At edge 4 each calendar c forms a request and an out-of-range flag from its regi
 
 Calendar 0 is granted in a conflict. An idle or AIS grain requests nothing, so the blank entry behind it claims no bank. At the same edge each calendar gets an outcome code, in this order: idle (grain 00 or 11), AIS (grain 10), conflict idle (calendar 1 in conflict, or range_c), data. At edge 6 a data outcome becomes AIS when the health sample of its source is 0. At edge 7 the outcome selects the idle pattern, all ones or the read word. The order is that of Interface, section Egress words.
 
-CONFLICTS counts the calendars that send conflict idle at a position, saturating at 16 bits, and LAST_CONFLICT keeps the position. ``stat_conflict`` pulses for one cycle when a conflict is counted. At N = 256 an 8-bit word index cannot reach N, so the out-of-range case arises only for smaller N.
+CONFLICTS counts the calendars that send conflict idle at a position, saturating at 16 bits, and LAST_CONFLICT keeps the position. Both are updated at edge 5. ``stat_conflict`` pulses for one cycle at each position with a conflict, however many calendars are counted there. At N = 256 an 8-bit word index cannot reach N, so the out-of-range case arises only for smaller N.
 
 Page health record
 ~~~~~~~~~~~~~~~~~~
@@ -139,9 +146,9 @@ The egress valid flag is set at the first position 0 whose read page had its com
 Map swap
 ~~~~~~~~
 
-A write of 1 to SWAP.SWAP makes a swap pending in the register file. While the calendar runs, ``cal_swap`` is high for one cycle with position 0. While it is stopped, ``cal_swap`` is high in the cycle after the request, since no map is being read and no round boundary will come. Each slice registers ``cal_swap`` at edge 1 and forms the next active select as the active select xor the swap. The active select takes it at edge 2, the edge at which the map macro samples position 0, so all four slices read the new map from position 0 of the same round.
+A write of 1 to SWAP.SWAP makes a swap pending in the calendar. While the calendar runs, ``cal_swap`` is high for one cycle with the next position 0, which may also be the position 0 of a re-phase. While it is stopped, ``cal_swap`` is raised at the edge after the swap becomes pending, since no map is being read and no round boundary will come. Each slice registers ``cal_swap`` at edge 1 and forms the next active select as the active select xor the swap. The active select takes it at edge 2, the edge at which the map macro samples position 0, so all four slices read the new map from position 0 of the same round.
 
-The register file takes the swap as done two cycles after ``cal_swap``. SWAP.SWAP then reads 0, SWAP.ACTIVE toggles and IRQ_STATUS.SWAP_DONE is set. A map access is held in the register file while a swap is pending and is sent to the slice once the swap is done. The register file handles one access at a time, so no map access is in flight when SWAP is written. The configuration bus therefore never reaches a map macro in the cycle in which it changes between active and standby. Grain state is not swapped, and software orders its writes around the swap as given in Interface, section Maps and swap.
+The swap is taken as done two cycles after ``cal_swap``. SWAP.SWAP then reads 0, SWAP.ACTIVE toggles and IRQ_STATUS.SWAP_DONE is set. A map access is held in the register file while a swap is pending and is sent to the slice once the swap is done. The register file handles one access at a time, so no map access is in flight when SWAP is written. The configuration bus therefore never reaches a map macro in the cycle in which it changes between active and standby. Grain state is not swapped, and software orders its writes around the swap as given in Interface, section Maps and swap.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -163,7 +170,7 @@ Edges count from edge 0 of position j. The write of position j follows the same 
      - Write side
    * - 0
      - counter takes position j and drives ``cal_*``
-     - aligner read address leaves the counter
+     - read pointer of the aligner buffers advances
    * - 1
      - slice west registers take position, page, run and swap
      - aligner buffer macros sample the read address
@@ -195,11 +202,11 @@ Resets
 
 Both resets are synchronous and active low. The block contains no reset synchronizer, so each reset must arrive synchronous to its own clock. What each reset clears, and what is kept, is specified in Interface, section Resets.
 
-``rst_n`` passes a reset pipeline of three ``clk`` stages in the top (A, B and C). Stage C is the reset of the core registers in the top. Stage B drives the ``rst_n`` port of each slice, which registers it once more, so the slices and the core of the top enter and leave reset together. Stage A leads the core reset by two ``clk`` cycles. The AXI side registers it on ``axi_clk`` and holds its ready outputs low from then on, before the core enters reset, so no address is taken into a core in reset. The AXI view of the core in reset is (not A) or (not C), registered on ``axi_clk``, so it also covers the end of the core reset.
+``rst_n`` passes a reset pipeline of three ``clk`` stages in the top (A, B and C). Stage C is the reset of the core registers in the top. Stage B drives the ``rst_n`` port of each slice, which registers it once more, so the slices and the core of the top enter and leave reset together. Stage A leads the core reset by two ``clk`` cycles. The AXI side uses stage A directly in the decision to raise its ready outputs, so it raises none from the first ``axi_clk`` edge after stage A falls, before the core enters reset, and no address is taken into a core in reset. The AXI view of the core in reset is (not A) or (not C), registered on ``axi_clk``, so it also covers the end of the core reset.
 
 ``axi_rst_n`` is registered once on ``axi_clk``, and that register resets the AXI front end. The core side registers it again on ``clk``.
 
-Either reset clears both ends of the handshake. The request is cleared by the AXI reset or by the AXI view of the core reset. The acknowledge is cleared by the core reset or by the registered AXI reset. An access that the slave had accepted and that a core reset cut off is answered with SLVERR and read data 0. A core access that ``axi_rst_n`` cut off runs to its end, including its slice access, but raises no acknowledge. The core exports an idle flag (no access in flight and the acknowledge low), registered on ``axi_clk``. The ready outputs stay low until the AXI side is out of reset and idle, the core is out of reset, and the core is idle.
+Either reset clears both ends of the handshake. The request is cleared by the AXI reset or by the AXI view of the core reset. The acknowledge is cleared by the core reset or by the registered AXI reset. An access that the slave had accepted and that a core reset cut off before its acknowledge is answered with SLVERR and read data 0. A map write cut off in this way may already have reached its map word, because the slice writes the macro before its ``cfg_done`` returns and the maps are never cleared. A core access that ``axi_rst_n`` cut off runs to its end, including its slice access, but raises no acknowledge. The core exports an idle flag (no access in flight and the acknowledge low), registered on ``axi_clk``. The ready outputs stay low until the AXI side is out of reset and idle, the core is out of reset, and the core is idle.
 
 The minimum lengths in Interface, section Resets, are the sums of the stages that each reset must pass or clear, counted one after the other with no overlap allowed for.
 
@@ -294,13 +301,15 @@ Floorplan
 Slice
 ~~~~~
 
-The slice has 16 x 702.24 + 2 x 351.12 = 11,938 um2 of macros. At 22,000 cells and about 0.11 um2 a cell (a scan flop takes 0.36), the cells take about 2,500 um2. At the utilization of 56% (cells, taps and macros over the core), the slice needs (11,938 + 2,500) / 0.56 = about 25,800 um2, or about 300 x 86 um. The outline is fixed from the measured cell area at RTL freeze, and the estimate of 22,000 cells a slice is corrected from the first synthesis (figure to come).
+The slice has 16 x 702.24 + 2 x 351.12 = 11,938 um2 of macros. The plan took 22,000 cells at about 0.11 um2 a cell (a scan flop takes 0.36), or about 2,500 um2, and at the utilization of 56% (cells, taps and macros over the core) it needed (11,938 + 2,500) / 0.56 = about 25,800 um2, or about 300 x 86 um. The floorplan script sizes the outline from the measured areas instead. The core height is set by the two page macros of a column, and the read strip takes the width that the utilization leaves.
+
+The placement of the trial netlist gives a slice of 295.2 x 88.56 um, with a core of 295.2 x 84.24 um and margins of 2.16 um north and south for the outer rails. It holds 2,069 um2 of cells and 114 um2 of taps beside the 11,938 um2 of macros, which is 56.8% of the core. The macros take 85% of the used area, so the halved cell count moves the outline by only a few percent. These figures will be replaced by those at RTL freeze, when the outline is fixed.
 
 From west to east the slice holds an input strip (write bus, calendar and configuration registers), the four port-bank groups for ports 0 to 3, the column of the two map macros, and the read strip at the east edge (map entries, grain state, substitution and egress registers). Inputs are placed on the west edge and the egress outputs on the east edge.
 
-A group is two columns of two macros, page 0 north and page 1 south, flush with the north and south edges. The two 42.0 um macros of a column fill 84 of the 86 um. The low half is mirrored (MY) so that its pins, which are on one edge of the macro in M4, face east. It is followed by a channel of about 20 um and by the high half (R0) with its pins facing west. The channel holds the write and address registers of its port, the page select and the stage of the port selects that serves the port. A group is 2 x 16.72 + 20 = 53.4 um wide, and neighbouring groups abut on their pinless edges, so the four groups take 214 um. The map column takes 8.4 um, and the input strip, the read strip and the keep-outs share the remaining 78 um.
+A group is two columns of two macros, page 0 north and page 1 south, flush with the north and south edges. The two 42.0 um macros of a column fill 84.0 of the 84.24 um core height. The low half is mirrored (MY) so that its pins, which are on one edge of the macro in M4, face east. It is followed by a channel of about 20 um and by the high half (R0) with its pins facing west. The channel holds the write and address registers of its port, the page select and the stage of the port selects that serves the port. A group is 2 x 16.72 + 20 = 53.4 um wide, 53.57 um on the 0.432 um placement grid, and neighbouring groups abut on their pinless edges, so the four groups take 214.3 um. The map column takes 8.4 um. In the trial placement the input strip is 24.2 um wide and the read strip 48.4 um.
 
-The macros block M1 to M4 and M5 runs north and south, so the east-west wires cross the groups on M6 and are rebuffered in each channel. The 86 um height gives about 1,340 M6 tracks at the 64 nm pitch, and sparse M6 power straps over the groups leave about 1,150. The widest crossing, between groups 0 and 1, carries about 765 wires:
+The macros block M1 to M4 and M5 runs north and south, so the east-west wires cross the groups on M6 and are rebuffered in each channel. The 84.24 um core gives about 1,316 M6 tracks at the 64 nm pitch, and sparse M6 power straps over the groups leave about 1,150. The widest crossing, between groups 0 and 1, carries about 765 wires:
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +323,12 @@ The macros block M1 to M4 and M5 runs north and south, so the east-west wires cr
    * - ``cfg_*``, ``cal_*`` and bank controls
      - about 120
 
-That is about 67% of the tracks. The macros' M4 supply pins are reached from M5, and the M6 reduction of the global router is kept small, because the stock reduction of a quarter would leave about 860 tracks. The slice routes M1 to M6 and brings its supplies out on M6.
+That is about 67% of the tracks. The macros' M4 supply pins are reached from M5, and the M6 reduction of the global router is kept small, because the stock reduction of a quarter would leave about 860 tracks. The global route of the placed trial netlist uses 42.2% of M6 over the whole slice with no overflow on any layer. The slice routes M1 to M6 and brings its supplies out on M6.
 
 Top
 ~~~
 
-The top is about 335 x 405 um (1.2:1, taller than wide, 0.136 mm2). The four slices are stacked in one column against the east edge, slice 0 at the north, with plain channels of at most 12 um between them, so each slice drives its egress pins straight east. The column takes 4 x 86 + 3 x 12 = 380 um of the height. A west strip of about 30 um holds the four aligners beside their ingress pins, the counters and the write-bus spine, which runs north and south and enters each slice at its west edge. The 30 um strip and the 300 um slices take 330 um of the width. The AXI slave and the register file sit at the south end of the strip, beside the south-edge pins.
+The top is 335.0 x 405.0 um (1.2:1, taller than wide, 0.136 mm2). The four slices are stacked in one column against the east edge, slice 0 at the north, with plain channels of at most 12 um between them, so each slice drives its egress pins straight east. With channels of 10.8 um the column takes 4 x 88.56 + 3 x 10.8 = 386.6 um of the height. A west strip of 34.1 um holds the four aligners beside their ingress pins, the counters and the write-bus spine, which runs north and south and enters each slice at its west edge. Each aligner's two buffer macros are stacked at the west edge beside the band of the slice with the same index. The strip, the 295.2 um slices and a 5.4 um margin at the east edge make up the width. The AXI slave and the register file sit at the south end of the strip, beside the south-edge pins.
 
 .. list-table::
    :header-rows: 1
@@ -412,23 +421,33 @@ The minimum input and output delays are 0. ``scan_en`` is held at 0 by case anal
 Slice ports
 ~~~~~~~~~~~
 
-The slice budgets are set so that each top path through a slice pin fits in one cycle with flat timing. An input of the slice comes from a top register up to a few hundred um away, so its input delay is large, and the slice keeps its input registers at its west edge. An egress output carries the 470 ps output delay of the top plus the short wire from the east edge of the slice to the top pins.
-
-The figures are entered here from the slice constraints when the flow fixes them.
+The slice budgets are set so that each top path through a slice pin fits in one cycle with flat timing. A budget is the top's share of the path plus the 30 ps allowed between top and slice clocks. What remains of the 943 ps after the budget and the 28.3 ps setup uncertainty is the slice's share. An input comes from a top register up to about 400 um away, so its input delay is large, and the slice keeps its input registers at its west edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice ports
-     - Func, input or output delay
-   * - ``cal_*``, ``wbus_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
-     - input, figure from the flow
+     - Func
+     - Top's share and clock allowance
+     - Slice's share
+   * - ``cal_*``, ``wbus_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``, ``scan_in``
+     - input 620 ps
+     - 590 ps for the clock-to-output of the top register and up to 400 um of spine, and 30 ps
+     - 295 ps to the west-edge registers, setup included
+   * - ``cfg_rdata``, ``cfg_done``, ``stat_conflict``, ``scan_out``
+     - output 560 ps
+     - 530 ps for up to 400 um of spine and the setup of the capturing register, and 30 ps
+     - 355 ps from the slice clock to the west pin
    * - ``egr0_*``, ``egr1_*``
-     - output, figure from the flow
-   * - ``cfg_rdata``, ``cfg_done``, ``stat_conflict``
-     - output, figure from the flow
-   * - ``scan_*``
-     - figure from the flow
+     - output 530 ps
+     - the top's 470 ps output delay, 30 ps of top wiring and port buffer, and 30 ps
+     - 385 ps from the slice clock to the east pin
+   * - ``scan_en``
+     - held at 0 by case analysis
+     -
+     -
+
+Each row adds up to one cycle, for example 590 + 30 + 295 + 28 = 943 ps for the inputs. At the wire rate of the read cycle (180 ps for about 220 um), 400 um of rebuffered spine takes about 330 ps. The input budget then leaves about 260 ps for the clock-to-output of the launch register and the branching of each bit to four slices. On the west outputs the spine and a 25 ps register setup take about 355 ps of the 530 ps that the budget gives the top. The minimum input and output delays are 0. In shift mode every slice port has 30% of the period (3 ns).
 
 Power, IR drop and threshold voltage
 ------------------------------------
