@@ -1,0 +1,154 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+set stage $::env(CLOCK_REPORT_STAGE)
+load_corners $::env(LEVEL_DIR)/$stage.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# routed databases are extracted, placed ones estimated with the tree's wire setting
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+
+set problems {}
+proc arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [format "%7.1f %7.1f %7.1f %7.1f" [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+set report [open $::env(LEVEL_DIR)/reports/${stage}_clock.rpt w]
+proc out {line} {
+  puts $::report $line
+  puts $line
+}
+out "clock tree of $stage, [expr {$routed ? "extracted" : "placement estimate"}], times in ps"
+
+# registers by top-level instance, at each corner
+set registers {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  lappend registers [get_full_name $pin]
+}
+if {![llength $registers]} {
+  lappend problems "no register clock pins found"
+}
+foreach corner {slow fast} {
+  out ""
+  out "$corner corner: arrival at register clock pins"
+  out [format "%-16s %6s %7s %7s %7s %7s" group count min mean max skew]
+  set groups {}
+  set all {}
+  foreach pin $registers {
+    set time [arrival $pin $corner]
+    if {$time eq ""} {
+      lappend problems "$pin has no clk arrival at $corner"
+      continue
+    }
+    regsub {[./].*$} $pin {} group
+    dict lappend groups $group $time
+    lappend all $time
+  }
+  dict for {group times} $groups {
+    out [format "%-16s %6d %s" $group [llength $times] [summary $times]]
+  }
+  if {[llength $all]} {
+    out [format "%-16s %6d %s" all [llength $all] [summary $all]]
+  }
+}
+
+# SRAM clock pins against the registers that drive their inputs
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+    lappend srams [$inst getName]
+  }
+}
+foreach corner {slow fast} {
+  out ""
+  out "$corner corner: SRAM clock pins against the registers that drive their inputs"
+  out [format "%-32s %7s %7s %7s %9s" SRAM clock drivers ahead "hold"]
+  foreach name [lsort $srams] {
+    set clock [arrival $name/clk $corner]
+    set inputs [get_pins $name/* -filter "direction == input"]
+    set drivers {}
+    set worst ""
+    foreach path [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1 -scene $corner] {
+      set start [get_property $path startpoint]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {[catch {get_full_name [get_pins [get_full_name [$start instance]]/CLK]} clock_pin]} continue
+      set time [arrival $clock_pin $corner]
+      if {$time ne ""} {
+        lappend drivers $time
+      }
+    }
+    if {$clock eq "" || ![llength $drivers]} {
+      lappend problems "$name: clock or driving registers not timed at $corner"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
+    out [format "%-32s %7.1f %7.1f %7.1f %9.1f" $name $clock $mean [expr {$mean - $clock}] $worst]
+  }
+}
+
+# macro inputs at the fast corner, whole design, and the repair's buffers
+set macro_pins [get_pins -quiet [lmap name $srams {string cat $name/*}] -filter "direction == input"]
+out ""
+set worst_macro ""
+foreach path [find_timing_paths -to $macro_pins -path_delay min -group_path_count 1 -endpoint_path_count 1 -scene fast] {
+  set worst_macro [get_property $path slack]
+}
+if {$worst_macro eq ""} {
+  lappend problems "no timed path to a macro input"
+} else {
+  out [format "worst hold slack at macro inputs, fast corner: %.1f ps" $worst_macro]
+}
+out [format "setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+set hold 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_buffers
+  }
+}
+out "hold buffers $hold, clock buffers and inverters $clock_buffers"
+close $report
+
+if {[llength $problems]} {
+  foreach problem [lrange $problems 0 19] {
+    puts "FAIL $problem"
+  }
+  exit 1
+}
