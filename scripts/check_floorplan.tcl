@@ -28,7 +28,9 @@ proc utilization {block} {
 
 # the specification's routing layers
 set limits_file $::env(TSI_ROOT)/signoff/$::env(DESIGN_NAME).limits.toml
-set limits [read [open $limits_file]]
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
 if {![regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer] || ![regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> supply_layer]} {
   puts "FAIL routing layers: no top_layer or top_supply_layer in $limits_file"
   exit 1

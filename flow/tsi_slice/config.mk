@@ -33,16 +33,8 @@ export CHANNEL_WIDTH = 20.0
 export INPUT_STRIP_WIDTH = 24.0
 export READ_STRIP_MIN_WIDTH = 16.0
 export PAGE_MACRO_REGEXP = ^u_bank([0-3])/u_page([01])_(low|high)/
-# registers that the data flow ties to a zone between macro columns, west to east
-export ZONE_BOXES =
-export ZONE_CELLS = \
-  {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n* u_config* u_conflict*} \
-  {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
-  {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
-export MAX_ROUTING_LAYER = M6
 export PIN_SIDES = egr* east * west
 export MACRO_ORIENTATIONS = {_low/} MY {_high/} R0 {^u_map} MY
-export MIN_ROUTING_LAYER = M2
 
 # power grid
 export SUPPLY_PIN_LAYER = M6
@@ -54,11 +46,20 @@ export PDN_M6_OFFSET = 2.0
 export SCAN_DOMAINS = clk 8
 export SCAN_BLOCK_MASTER =
 
-# placement
+# placement, with the registers that the data flow ties to a zone between macro columns, west to east
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
-export M6_ADJUSTMENT = 0.10
+export ZONE_BOXES =
+export ZONE_CELLS = \
+  {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n* u_config* u_conflict*} \
+  {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
+  {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
 export SETUP_SLACK_MARGIN = 0
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export M6_ADJUSTMENT = 0.10
 
 # abstract for the top, one Liberty view for each corner
 export ABSTRACT_CORNERS = SS FF TT

@@ -37,13 +37,8 @@ export EAST_MARGIN = 5.4
 export ALIGNER_X = 2.16
 export MACRO_HALO = 1.0
 export ALIGNER_MACRO_REGEXP = ^u_align([0-3])/u_buffer_(low|high)/
-export MAX_ROUTING_LAYER = M7
 export PIN_SIDES = ing* west egr* east * south
 export MACRO_ORIENTATIONS = {^u_align} MY {^u_slice} R0
-export MIN_ROUTING_LAYER = M2
-# the register file and the AXI slave at the south end of the strip, beside the south pins (box in um)
-export ZONE_CELLS = {u_registers* u_axi*}
-export ZONE_BOXES = {0 2.16 60 14.5}
 
 # power grid
 export SUPPLY_PIN_LAYER = M9
@@ -57,12 +52,18 @@ export PDN_MESH_PITCH = 21.6
 export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_BLOCK_MASTER = tsi_slice
 
-# placement
+# placement, with the register file and the AXI slave held at the south end of the strip (box in um)
 export PLACE_DENSITY = 0.60
 # the strip and channels carry no routing pressure; in routability mode the cells spread and took 1,400 more buffers
 export GPL_ROUTABILITY_DRIVEN = 0
-export M6_ADJUSTMENT = 0.25
+export ZONE_CELLS = {u_registers* u_axi*}
+export ZONE_BOXES = {0 2.16 60 14.5}
 export SETUP_SLACK_MARGIN = 0
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export M6_ADJUSTMENT = 0.25
 
 # layout picture, pixels for each um
 export PICTURE_SCALE = 3
