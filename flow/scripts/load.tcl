@@ -1,7 +1,8 @@
-# standard cells, macros and the port driver's library of one corner (SS, FF or TT)
+# standard cells, macros, blocks' views and the port driver's library of one corner (SS, FF or TT)
 proc read_libraries {{kind SS}} {
   set corner [dict get {SS WC FF BC TT TC} $kind]
-  foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  set views [string map [list _SS.lib _$kind.lib] $::env(ADDITIONAL_LIBS)]
+  foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $views] {
     read_liberty $lib
   }
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kind}_nldm_220122.lib.gz
