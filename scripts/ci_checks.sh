@@ -45,6 +45,7 @@ step fourstate env OUT="$out/fourstate" tests/fourstate/run.sh
 step flow_slice make NUM_CORES="$cores" ci-slice
 step floorplan_slice make NUM_CORES="$cores" ci-slice-check
 step early_slice signoff_step signoff/tsi_slice.toml "$out/early_slice" --early build/tsi_slice/4_1_global.odb
+step synth_top make NUM_CORES="$cores" ci-top-synth
 step early_top signoff_step signoff/tsi_top.toml "$out/early_top" --early build/tsi_top/1_synth.v
 
 echo

@@ -31,3 +31,25 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# port budgets of the slice, derived from the top's paths in the specification
+[[timing.port]]
+name = ["cal_*", "wbus_*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = ["cfg_rdata*", "cfg_done", "stat_conflict", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["egr*"]
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
