@@ -53,6 +53,99 @@ if {$::env(CORE_UTILIZATION) ne ""} {
 }
 puts [format "INFO utilization %.2f%% after placement" [utilization $block]]
 
+# outline aspect, height over width
+if {[info exists ::env(OUTLINE_ASPECT)] && $::env(OUTLINE_ASPECT) ne ""} {
+  set aspect [expr {double([$die dy]) / [$die dx]}]
+  set problems {}
+  if {abs($aspect - $::env(OUTLINE_ASPECT)) > 0.1} {
+    lappend problems [format "%.3f against about %s" $aspect $::env(OUTLINE_ASPECT)]
+  }
+  verdict [format "outline %.1f x %.1f um, aspect %.3f" [expr {[$die dx] / double($unit)}] [expr {[$die dy] / double($unit)}] $aspect] $problems
+}
+
+# plain channels between the stacked partitions
+if {[info exists ::env(CHANNEL_MAX)] && $::env(CHANNEL_MAX) ne ""} {
+  set stacked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+      lappend stacked [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [$inst getName]]
+    }
+  }
+  set stacked [lsort -integer -index 0 $stacked]
+  set problems {}
+  set widths {}
+  if {[llength $stacked] < 2} {
+    lappend problems "[llength $stacked] partitions of $::env(PARTITION_MASTER) found"
+  }
+  foreach lower [lrange $stacked 0 end-1] upper [lrange $stacked 1 end] {
+    set gap [expr {([lindex $upper 0] - [lindex $lower 1]) / double($unit)}]
+    lappend widths [format %.2f $gap]
+    if {$gap > $::env(CHANNEL_MAX) || $gap < 0} {
+      lappend problems "[lindex $lower 2] to [lindex $upper 2]: $gap um"
+    }
+  }
+  verdict "channels of $widths um, at most $::env(CHANNEL_MAX)" $problems
+}
+
+# threshold voltage share of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+set slvt_limit [expr {[info exists ::env(SLVT_MAX_PCT)] ? $::env(SLVT_MAX_PCT) : 25.0}]
+set problems {}
+if {$cells == 0} {
+  lappend problems "no cells"
+} elseif {$share > $slvt_limit} {
+  lappend problems [format "%.1f%% over %s%%" $share $slvt_limit]
+}
+verdict [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $share] $problems
+
+# macros of this level and of its partitions, and the withdrawn shape
+if {[info exists ::env(MACRO_TOTAL)] && $::env(MACRO_TOTAL) ne ""} {
+  set counts {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      dict incr counts $name
+    }
+  }
+  set problems {}
+  set total 0
+  dict for {name count} $counts {
+    if {[string match fakeram_256x128 $name]} {
+      lappend problems "$count instances of the withdrawn fakeram_256x128"
+    }
+    if {[info exists ::env(PARTITION_MASTER)] && $name eq $::env(PARTITION_MASTER)} {
+      set inner [odb::dbDatabase_create]
+      odb::read_db $inner $::env(PARTITION_ODB)
+      set each 0
+      foreach part [[[$inner getChip] getBlock] getInsts] {
+        if {[[$part getMaster] isBlock]} {
+          incr each
+          if {[[$part getMaster] getName] eq "fakeram_256x128"} {
+            lappend problems "[$part getName] in $name is the withdrawn fakeram_256x128"
+          }
+        }
+      }
+      incr total [expr {$count * $each}]
+    } else {
+      incr total $count
+    }
+  }
+  if {$total != $::env(MACRO_TOTAL)} {
+    lappend problems "$total macros against $::env(MACRO_TOTAL)"
+  }
+  verdict "$total SRAM macros in all ([join [lmap {name count} $counts {string cat $count " " $name}] {, }])" $problems
+}
+
 # keep-outs: no cell and no row within the halo of a block
 set halo [expr {round($::env(MACRO_HALO) * $unit)}]
 set blocks {}

@@ -58,6 +58,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
+export MACRO_TOTAL = 18
 export MAX_ROUTING_LAYER = M6
 export M6_ADJUSTMENT = 0.10
 

@@ -40,6 +40,13 @@ export ALIGNER_MACRO_REGEXP = ^u_align([0-3])/u_buffer_(low|high)/
 export PIN_SIDES = ing* west egr* east * south
 export MACRO_ORIENTATIONS = {^u_align} MY {^u_slice} R0
 
+# floorplan targets held by the checks
+export OUTLINE_ASPECT = 1.2
+export CHANNEL_MAX = 12
+export PARTITION_MASTER = tsi_slice
+export PARTITION_ODB = $(TSI_ROOT)/build/tsi_slice/4_place.odb
+export MACRO_TOTAL = 80
+
 # power grid
 export SUPPLY_PIN_LAYER = M9
 export PDN_M5_PITCH = 5.4
