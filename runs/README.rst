@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the slow corner (SS) in ps, hold at the fast corner (FF). Clocks are ideal before the clock tree. SRAM timing rests on typical-only views with a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial placement
+     - slice
+     - placement
+     - +86.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,068.6
+     - placement-trial.rst
+   * - trial placement
+     - top
+     - placement
+     - +18.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 956.6
+     - placement-trial.rst
