@@ -44,28 +44,38 @@ proc driven_net {driver} {
   return $net
 }
 
-# moves a load onto the driver's net; a tie cell left without loads goes away
+# removes a net left without loads, with the tie cell or buffers that drove it
+proc release {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set source "NULL"
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} return
+    set source [$term getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$source eq "NULL" || ![regexp {^(TIE|BUF|INV)} [[$source getMaster] getName]]} return
+  set inputs {}
+  foreach term [$source getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs [$term getNet]
+    }
+  }
+  odb::dbInst_destroy $source
+  foreach input $inputs {
+    release $input
+  }
+}
+
+# moves a load onto the driver's net; the old net goes away once nothing reads it
+# synthesis buffers the RTL's tied scan outputs, and a buffer left on a net of the port's name
+# would give the written netlist two drivers of that port
 proc link {driver load} {
   set old [$load getNet]
   set net [driven_net $driver]
   if {$old eq $net} return
   if {$old ne "NULL"} {
     $load disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      set loads 0
-      set tie "NULL"
-      foreach term [$old getITerms] {
-        if {[$term isOutputSignal]} {
-          set tie [$term getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0 && $tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
-    }
+    release $old
   }
   $load connect $net
 }
