@@ -1,10 +1,14 @@
 include = "signoff/tsi_slice.limits.toml"
 design = "designs/tsi_slice.json"
 
+# the routed level; -D routed=FOLDER judges another build of it
+[vars]
+routed = "build/tsi_slice"
+
 [files]
 synth = "build/tsi_slice/1_synth.v"
-odb = "build/tsi_slice/final.odb"
-gds = "build/tsi_slice/final.gds"
+odb = "$routed/final.odb"
+gds = "$routed/final.gds"
 
 [[mode]]
 name = "func"

@@ -74,8 +74,15 @@ proc link {driver load} {
   set net [driven_net $driver]
   if {$old eq $net} return
   if {$old ne "NULL"} {
+    set port [expr {[catch {$load getInst}] ? [$load getName] : ""}]
+    set name [$old getName]
     $load disconnect
     release $old
+    # a net that keeps the name of the port it left would be read as that port in the written netlist
+    set kept [[ord::get_db_block] findNet $name]
+    if {$port ne "" && $name eq $port && $kept ne "NULL"} {
+      $kept rename "[regsub -all {[][]} $name _]link"
+    }
   }
   $load connect $net
 }
