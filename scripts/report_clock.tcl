@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# routed databases are extracted, placed ones estimated with the tree's wire setting
+# routed databases are timed on their extraction, placed ones on estimates with the tree's wire setting
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -16,9 +16,17 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set spef $::env(LEVEL_DIR)/$stage.spef
+if {$routed && ![file exists $spef]} {
+  set spef $::env(LEVEL_DIR)/reports/${stage}_clock.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

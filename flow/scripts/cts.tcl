@@ -1,6 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
-source $::env(FLOW_SCRIPTS)/zones.tcl
 
 load_corners $::env(LEVEL_DIR)/4_place.odb
 set block [ord::get_db_block]
@@ -10,12 +9,14 @@ set_wire_rc -clock -layer M5
 # branches are balanced where hold binds
 set corner $::env(CLOCK_BALANCE_CORNER)
 
+# rising-edge arrival in ps of the clock that reaches a pin; each register has one
 proc clock_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $times clk $::corner]} {
-    utl::error FLW 60 "no clk arrival at $pin"
+  set clock [lindex [dict keys $times] 0]
+  if {$clock eq "" || ![dict exists $times $clock $::corner]} {
+    utl::error FLW 60 "no clock arrival at $pin"
   }
-  return [expr {[dict get $times clk $::corner] * 1e12}]
+  return [expr {[dict get $times $clock $::corner] * 1e12}]
 }
 
 proc mean {values} {
@@ -55,8 +56,54 @@ foreach iterm [$clock_net getITerms] {
 }
 utl::info FLW 61 "[llength $macro_pins] macro clock pins held off the tree"
 
-# a branch for each zone between macro columns and one for the clock gates, each with a root at its
-# sinks' centre, so that every tree stays within its zone and no leaf wire crosses a macro
+# zones: the strips between columns of macros that span most of the core's height, or bands around
+# rows of macros that span most of its width, each to the middle of the channels
+proc clock_zones {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set columns {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict incr columns "[$box xMin] [$box xMax]" [$box getDY]
+      dict incr rows "[$box yMin] [$box yMax]" [$box getDX]
+    }
+  }
+  set spans {}
+  set west [$core xMin]
+  if {$::env(CLOCK_ZONES) ne "columns"} {
+    set columns {}
+  }
+  foreach column [lsort -integer -index 0 [dict keys $columns]] {
+    lassign $column x0 x1
+    if {[dict get $columns $column] < $::env(CLOCK_ZONE_SPAN) * [$core dy]} continue
+    if {$x0 > $west} {
+      lappend spans [list $west $x0 [$core yMin] [$core yMax]]
+    }
+    set west [expr {max($west, $x1)}]
+  }
+  if {[llength $spans]} {
+    return [concat $spans [list [list $west [$core xMax] [$core yMin] [$core yMax]]]]
+  }
+  set bands {}
+  set south [$core yMin]
+  set previous ""
+  foreach row [lsort -integer -index 0 [dict keys $rows]] {
+    if {[dict get $rows $row] < $::env(CLOCK_ZONE_SPAN) * [$core dx]} continue
+    if {$previous ne ""} {
+      set middle [expr {([lindex $previous 1] + [lindex $row 0]) / 2}]
+      lappend bands [list [$core xMin] [$core xMax] $south $middle]
+      set south $middle
+    }
+    set previous $row
+  }
+  return [concat $bands [list [list [$core xMin] [$core xMax] $south [$core yMax]]]]
+}
+
+# a branch for each zone and one for the clock gates, each with a root at its sinks' centre, so
+# that every tree stays within its zone and no leaf wire crosses a macro
+set zones [clock_zones]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -66,17 +113,33 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set index 0
-  foreach span [zone_spans] {
-    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} break
+  foreach zone $zones {
+    lassign $zone x0 x1 y0 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} break
     incr index
   }
   dict lappend sinks zone$index [list $iterm $x $y]
 }
+
+# every other clock is one branch from its own port
+set feeds {}
+dict for {branch members} $sinks {
+  dict set feeds $branch $clock_net
+}
+foreach port $::env(CTS_OTHER_CLOCKS) {
+  set net [$block findNet $port]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks $port [list $iterm $x $y]
+  }
+  dict set feeds $port $net
+}
+
 set branches {}
 dict for {branch members} $sinks {
   set location [list [expr {round([mean [lmap member $members {lindex $member 1}]])}] \
     [expr {round([mean [lmap member $members {lindex $member 2}]])}]]
-  set net [new_root $branch $clock_net $location]
+  set net [new_root $branch [dict get $feeds $branch] $location]
   foreach member $members {
     set iterm [lindex $member 0]
     $iterm disconnect
@@ -87,7 +150,13 @@ dict for {branch members} $sinks {
 }
 detailed_placement
 
-clock_tree_synthesis -clk_nets [concat clk [lmap branch [dict keys $branches] {string cat clk_ $branch}]] \
+# the roots are fed by the tree builder, or by repeaters from the port that follow the same way as
+# those of a block's pin, so that both change alike from corner to corner
+set roots [lmap branch [dict keys $branches] {string cat clk_ $branch}]
+if {$::env(CLOCK_FEED) eq "tree"} {
+  set roots [concat clk $::env(CTS_OTHER_CLOCKS) $roots]
+}
+clock_tree_synthesis -clk_nets $roots \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_ARGS) -repair_clock_nets
 set_propagated_clock [all_clocks]
 update_timing
@@ -126,8 +195,9 @@ proc branch_mean {branch} {
   return [mean [lmap pin [dict get $::registers $branch] {clock_arrival $pin}]]
 }
 
-# a chain of buffers from a feed net to a pin, spread from the feed's driver towards the pin
-proc set_chain {iterm feed count name} {
+# a chain of buffers from a feed net to a pin, spread evenly from the feed's driver to the pin; the
+# first ones can be repeaters of another size for a long way
+proc set_chain {iterm feed count name {repeaters 0}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[string match ${name}_* [$inst getName]]} {
@@ -143,10 +213,22 @@ proc set_chain {iterm feed count name} {
     $iterm disconnect
   }
   lassign [$iterm getAvgXY] found x1 y1
-  lassign [[[$feed getFirstDriverInst] findITerm Y] getAvgXY] found x0 y0
+  if {[$feed getFirstDriverInst] ne "NULL"} {
+    lassign [[[$feed getFirstDriverInst] findITerm Y] getAvgXY] found x0 y0
+  } else {
+    set box [[lindex [[lindex [$feed getBTerms] 0] getBPins] 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   set net $feed
   for {set index 0} {$index < $count} {incr index} {
-    set master [expr {$index == $count - 1 ? $::env(CLOCK_CHAIN_LAST) : $::env(CLOCK_CHAIN_BUFFER)}]
+    if {$index < $repeaters} {
+      set master $::env(CLOCK_REPEATER)
+    } elseif {$index == $count - 1} {
+      set master $::env(CLOCK_CHAIN_LAST)
+    } else {
+      set master $::env(CLOCK_CHAIN_BUFFER)
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
     set share [expr {double($index + 1) / ($count + 1)}]
     $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
@@ -165,9 +247,9 @@ proc fit_chains {chains} {
   set counts {}
   set bases {}
   dict for {name chain} $chains {
-    lassign $chain iterm feed measure target least
+    lassign $chain iterm feed measure target least repeaters
     dict set counts $name $least
-    set_chain $iterm $feed $least $name
+    set_chain $iterm $feed $least $name $repeaters
   }
   detailed_placement
   update_timing
@@ -177,7 +259,7 @@ proc fit_chains {chains} {
   for {set pass 0} {$pass < $::env(CLOCK_CHAIN_PASSES)} {incr pass} {
     set changed 0
     dict for {name chain} $chains {
-      lassign $chain iterm feed measure target least
+      lassign $chain iterm feed measure target least repeaters
       set count [dict get $counts $name]
       set value [{*}$measure]
       set step $::env(CLOCK_CHAIN_STEP)
@@ -188,7 +270,7 @@ proc fit_chains {chains} {
       set next [expr {max($least, $count + round(-$error / $step))}]
       if {abs($error) <= $::env(CLOCK_CHAIN_TOLERANCE) || $next == $count} continue
       dict set counts $name $next
-      set_chain $iterm $feed $next $name
+      set_chain $iterm $feed $next $name $repeaters
       incr changed
     }
     utl::info FLW 63 "pass $pass: $changed chains changed"
@@ -202,62 +284,161 @@ proc fit_chains {chains} {
   }
 }
 
-# branches: the slowest one sets the arrival that the others are padded to
+# each macro clock pin is fed beside the nearest root of a branch of the main clock
 set feeds {}
-set bases {}
 dict for {branch root} $branches {
   dict set feeds $branch [[$root findITerm A] getNet]
-  dict set bases $branch [branch_mean $branch]
-  utl::info FLW 65 [format "branch %s: %d registers at %.1f ps" $branch [llength [dict get $registers $branch]] [dict get $bases $branch]]
 }
-set arrival [tcl::mathfunc::max {*}[dict values $bases]]
-set chains {}
-dict for {branch root} $branches {
-  set early [expr {[dict exists $::env(CLOCK_BRANCH_EARLY) $branch] ? [dict get $::env(CLOCK_BRANCH_EARLY) $branch] : 0}]
-  dict set chains pad_$branch [list [$root findITerm A] [dict get $feeds $branch] [list branch_mean $branch] \
-    [expr {$arrival - $early}] 0]
-}
-fit_chains $chains
-
-# macro clock pins: each is fed beside the nearest branch root, with its target from the registers
-# that drive its inputs less the offset; a hardened block instead gets the registers' arrival less
-# its own insertion delay
-set chains {}
-set index 0
+set macro_branches {}
 foreach iterm $macro_pins {
-  set inst [$iterm getInst]
-  set name [$inst getName]
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   dict for {branch root} $branches {
-    if {$branch eq "gated"} continue
+    if {$branch eq "gated" || $branch in $::env(CTS_OTHER_CLOCKS)} continue
     lassign [$root getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 1]} {
       set nearest [list $branch $distance]
     }
   }
-  set feed [dict get $feeds [lindex $nearest 0]]
-  set master [[$inst getMaster] getName]
+  lappend macro_branches [lindex $nearest 0]
+}
+
+# a hardened block's pin must lead the registers by the block's insertion delay, so it is fed from
+# the port by repeaters, and the earliest arrival that they give it may push the registers later
+set earliest 0
+set fastest {}
+set index 0
+foreach iterm $macro_pins {
+  set master [[[$iterm getInst] getMaster] getName]
   if {[dict exists $::env(BLOCK_INSERTION_DELAY) $master]} {
-    set target [expr {$arrival - [dict get $::env(BLOCK_INSERTION_DELAY) $master]}]
-  } else {
-    set_chain $iterm $feed 1 macro_$index
-    update_timing
-    set drivers {}
-    foreach path [find_timing_paths -to [get_pins $name/* -filter "direction == input"] -path_delay min \
-      -group_path_count 1000 -endpoint_path_count 1] {
-      set start [get_property $path startpoint]
-      if {[catch {get_full_name [get_pins [get_full_name [$start instance]]/CLK]} clock_pin]} continue
-      lappend drivers [clock_arrival $clock_pin]
+    set best ""
+    for {set count 1} {$count <= $::env(CLOCK_BLOCK_REPEATERS)} {incr count} {
+      set_chain $iterm $clock_net $count macro_$index $count
+      update_timing
+      set time [clock_arrival [pin_name $iterm]]
+      if {$best eq "" || $time < [lindex $best 1]} {
+        set best [list $count $time]
+      }
     }
-    if {![llength $drivers]} {
-      utl::error FLW 66 "no register drives $name"
-    }
-    set target [expr {[mean $drivers] - $::env(SRAM_CLOCK_OFFSET)}]
+    dict set fastest $index [lindex $best 0]
+    set earliest [expr {max($earliest, [lindex $best 1] + [dict get $::env(BLOCK_INSERTION_DELAY) $master])}]
   }
-  dict set chains macro_$index [list $iterm $feed [list clock_arrival $name/[[$iterm getMTerm] getName]] $target 1]
   incr index
+}
+
+# with repeaters, each root gets the count that brings its registers earliest
+set least {}
+dict for {branch root} $branches {
+  dict set least $branch 0
+}
+if {$::env(CLOCK_FEED) eq "repeaters"} {
+  set best {}
+  for {set count 1} {$count <= $::env(CLOCK_BLOCK_REPEATERS)} {incr count} {
+    dict for {branch root} $branches {
+      set_chain [$root findITerm A] [dict get $feeds $branch] $count pad_$branch $count
+    }
+    detailed_placement
+    update_timing
+    dict for {branch root} $branches {
+      set time [branch_mean $branch]
+      if {![dict exists $best $branch] || $time < [lindex [dict get $best $branch] 1]} {
+        dict set best $branch [list $count $time]
+      }
+    }
+  }
+  dict for {branch root} $branches {
+    dict set least $branch [lindex [dict get $best $branch] 0]
+    set_chain [$root findITerm A] [dict get $feeds $branch] [dict get $least $branch] pad_$branch [dict get $least $branch]
+  }
+  detailed_placement
+  update_timing
+}
+
+# branches: the slowest one, or the blocks, set the arrival that the others are padded to; the
+# clocks arrive together at the pins, so branches of another clock are padded alike
+set bases {}
+dict for {branch root} $branches {
+  dict set bases $branch [branch_mean $branch]
+  utl::info FLW 65 [format "branch %s: %d registers at %.1f ps" $branch [llength [dict get $registers $branch]] [dict get $bases $branch]]
+}
+set arrival [tcl::mathfunc::max $earliest {*}[dict values $bases]]
+set chains {}
+dict for {branch root} $branches {
+  set early [expr {[dict exists $::env(CLOCK_BRANCH_EARLY) $branch] ? [dict get $::env(CLOCK_BRANCH_EARLY) $branch] : 0}]
+  dict set chains pad_$branch [list [$root findITerm A] [dict get $feeds $branch] [list branch_mean $branch] \
+    [expr {$arrival - $early}] [dict get $least $branch] [dict get $least $branch]]
+}
+fit_chains $chains
+
+# macro clock pins: a block leads the registers by its insertion delay, after its repeaters
+set chains {}
+set index 0
+foreach iterm $macro_pins {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[dict exists $::env(BLOCK_INSERTION_DELAY) $master]} {
+    set repeaters [dict get $fastest $index]
+    dict set chains macro_$index [list $iterm $clock_net [list clock_arrival [pin_name $iterm]] \
+      [expr {$arrival - [dict get $::env(BLOCK_INSERTION_DELAY) $master]}] $repeaters $repeaters]
+  }
+  incr index
+}
+
+# an SRAM leads the registers that drive its inputs by the offset; its chain starts on the latest net
+# of its branch's padding from which one buffer still reaches the pin in time
+set candidates {}
+dict for {branch root} $branches {
+  set nets [list [dict get $feeds $branch]]
+  for {set step 0} {[set net [$block findNet pad_${branch}_net$step]] ne "NULL"} {incr step} {
+    lappend nets $net
+  }
+  dict set candidates $branch $nets
+}
+set srams {}
+set index 0
+foreach iterm $macro_pins branch $macro_branches {
+  if {![dict exists $::env(BLOCK_INSERTION_DELAY) [[[$iterm getInst] getMaster] getName]]} {
+    dict set srams $index [list $iterm $branch]
+  }
+  incr index
+}
+set reached {}
+set depth [tcl::mathfunc::max 0 {*}[lmap nets [dict values $candidates] {llength $nets}]]
+for {set step 0} {$step < $depth} {incr step} {
+  dict for {index sram} $srams {
+    lassign $sram iterm branch
+    set nets [dict get $candidates $branch]
+    set_chain $iterm [lindex $nets [expr {min($step, [llength $nets] - 1)}]] 1 macro_$index
+  }
+  update_timing
+  dict for {index sram} $srams {
+    dict set reached $index $step [clock_arrival [pin_name [lindex $sram 0]]]
+  }
+}
+dict for {index sram} $srams {
+  lassign $sram iterm branch
+  set name [[$iterm getInst] getName]
+  set drivers {}
+  set_chain $iterm [lindex [dict get $candidates $branch] 0] 1 macro_$index
+  update_timing
+  foreach path [find_timing_paths -to [get_pins $name/* -filter "direction == input"] -path_delay min \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[catch {get_full_name [get_pins [get_full_name [$start instance]]/CLK]} clock_pin]} continue
+    lappend drivers [clock_arrival $clock_pin]
+  }
+  if {![llength $drivers]} {
+    utl::error FLW 66 "no register drives $name"
+  }
+  set target [expr {[mean $drivers] - $::env(SRAM_CLOCK_OFFSET)}]
+  set nets [dict get $candidates $branch]
+  set feed [lindex $nets 0]
+  dict for {step time} [dict get $reached $index] {
+    if {$time <= $target} {
+      set feed [lindex $nets [expr {min($step, [llength $nets] - 1)}]]
+    }
+  }
+  dict set chains macro_$index [list $iterm $feed [list clock_arrival [pin_name $iterm]] $target 1 0]
 }
 fit_chains $chains
 
@@ -274,7 +455,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 utl::info FLW 67 "[expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
 
 detailed_placement
