@@ -57,3 +57,22 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 30]
+
+# scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
+# the configuration bus is a full word, and the map and grain fields leave bits unused
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]"]
+reason = "no slice register has a field in read bits 30 to 26, so they read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of a map word, which the slice writes as 0"
