@@ -39,3 +39,10 @@ name = "tsi_slice"
 lef = "build/tsi_slice/tsi_slice.lef"
 gds = "build/tsi_slice/final.gds"
 lib = { slow = "build/tsi_slice/tsi_slice_SS.lib", fast = "build/tsi_slice/tsi_slice_FF.lib", typical = "build/tsi_slice/tsi_slice_TT.lib" }
+
+# scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement, through the slices"
