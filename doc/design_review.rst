@@ -17,8 +17,8 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - A bank register drives the data input of the page macro beside it. With the macro clocked 60 ps after the register, hold at FF needs 60 + 50 + 8 = 118 ps against 30 to 60 ps of clock-to-output and wire, so each of the 1,268 macro inputs of a slice needs four to eight hold buffers.
      - serious
      - The SRAM clock pins are taken about 60 ps ahead of the leaves that drive their inputs, and the read cycle gains the 60 ps.
-     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers. The trial run (5_cts_clock.rpt, parasitics estimated from placement) puts the page clock pins 51 to 74 ps and the map clock pins 26 to 37 ps ahead at FF, with a worst macro-input hold slack of 39.8 ps and 625 hold buffers in the slice.
-     - trial passes, open until the clock tree is a flow stage
+     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers. On the first routed slice (run record First whole sign-off of the slice, extracted parasitics) the SRAM clock pins lead the registers that drive them by 39 to 79 ps at FF, the worst macro-input hold slack is 33.4 ps, and 2,070 hold buffers were added in all.
+     - passes on the first routed slice, open until the rebuilt slice is signed off
    * - DR-2
      - After a completed write, the request, the acknowledge and their registered copies are all 1. A core reset alone clears only the core's copies, so the core replays the held write after release. An AXI reset alone clears only the AXI ends, so the slave drives BVALID with no transaction outstanding.
      - serious
@@ -53,8 +53,8 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - The SRAM Liberty of the kit puts 1.345 pJ on each clock edge, about 262 mW for the 80 macros against 110.4 mW by budget, and sign-off adds the budget on top. At about 2.7 W/mm2 the top grid misses its share of the IR drop.
      - serious
      - The run-time copy of the views drops the placeholder power tables, sign-off adds the budget to each instance, and power and IR figures are marked as resting on budgeted SRAM power. The IR drop is split 2.3% to the top and 0.7% to a slice.
-     - power and IR drop of both levels at sign-off, with the macro power shown per instance
-     - planned
+     - power and IR drop of both levels at sign-off, with the macro power shown per instance. The first routed slice gives 41.3 mW, of which 28.3 mW is the SRAMs' budget, and drops 1.01% (VDD) and 1.14% (VSS) against its 0.7% share.
+     - slice run, IR drop over its share and pending; top planned
    * - DR-8
      - Over the port banks the macros block M1 to M4 and M5 runs north and south, so M6 alone carries about 765 east-west wires between groups 0 and 1. Stock straps leave about 1,150 tracks, and a global-route reduction of a quarter leaves about 860.
      - minor
