@@ -36,3 +36,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 956.6
      - placement-trial.rst
+   * - first routed slice
+     - slice
+     - sign-off
+     - +62.0
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 2,313.7
+     - signoff-slice-first.rst
