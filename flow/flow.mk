@@ -24,6 +24,7 @@ ifeq ($(LEVEL),)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 .PHONY: platform test-release check-release slice-synth slice-place slice top-synth top-place ci-slice \
+  slice-final top-final layout \
   slice-abstract slice-check top-check slice-early top-early ci-slice-check ci-top-synth pictures
 
 # memory release
@@ -87,6 +88,15 @@ top-early: top-place
 	signoff run $(TSI_ROOT)/signoff/tsi_top.toml --early $(TSI_ROOT)/build/tsi_top/4_place.odb \
 	  --out $(TSI_ROOT)/build/tsi_top/signoff_early -j $(NUM_CORES)
 
+# clock tree, routing, GDS and the routed abstract of the slice, then of the top
+slice-final: platform
+	$(LEVEL_MAKE) LEVEL=tsi_slice final abstract
+
+top-final: slice-final
+	$(LEVEL_MAKE) LEVEL=tsi_top final
+
+layout: slice-final top-final
+
 # clean slice build through global placement, with the landing checks
 ci-slice:
 	rm -rf $(TSI_ROOT)/build/tsi_slice $(PLATFORM_COPY)
@@ -98,7 +108,8 @@ ci-slice-check: platform
 	$(LEVEL_MAKE) LEVEL=tsi_slice check
 
 # the top's netlist for its early sign-off, against the placed slice's views
-ci-top-synth: top-synth
+ci-top-synth:
+	$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk ABSTRACT_SOURCE=4_place top-synth
 
 else
 
@@ -121,16 +132,28 @@ FLOORPLAN_VARS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN_Y MACRO_HALO CHANNEL_
 PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
 GLOBAL_VARS := SUPPLY_PIN_LAYER PLACE_DENSITY GPL_ROUTABILITY_DRIVEN M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS ZONE_BOXES SCAN_DOMAINS SCAN_BLOCK_MASTER
 PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT
+CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_OTHER_CLOCKS CLOCK_ZONES CLOCK_ZONE_SPAN CLOCK_FEED \
+  CLOCK_BALANCE_CORNER CLOCK_BRANCH_EARLY CLOCK_REPEATER CLOCK_BLOCK_REPEATERS CLOCK_CHAIN_BUFFER CLOCK_CHAIN_LAST \
+  CLOCK_CHAIN_STEP CLOCK_CHAIN_PASSES CLOCK_CHAIN_TOLERANCE BLOCK_INSERTION_DELAY SRAM_CLOCK_OFFSET \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT
+ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED
+FINAL_VARS := FILL_CELLS GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 LEVEL_SHORT := $(patsubst tsi_%,%,$(LEVEL))
+
+# the stages after placement keep a failed stage's database as NAME_failed.odb, so that make runs it again
+STAGE_RUN = @mkdir -p $(B)/logs && echo "openroad $(notdir $(1)) -> $(B)/logs/$(2).log" && \
+  $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).out 2>&1 || \
+  { tail -20 $(B)/logs/$(2).out; [ ! -f $@ ] || mv -f $@ $(basename $@)_failed.odb; echo "stage $(2) failed"; exit 1; }
 
 # openroad on script $(1), logging to $(2), with the environment words $(3)
 OPENROAD_RUN = @mkdir -p $(B)/logs && echo "openroad $(notdir $(1)) -> $(B)/logs/$(2).log" && \
   $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).out 2>&1 || \
   { tail -20 $(B)/logs/$(2).out; echo "stage $(2) failed"; exit 1; }
 
-.PHONY: synth place abstract check ci
+.PHONY: synth place abstract check ci cts route final
 
 synth: $(B)/1_synth.v
 place: $(B)/4_place.odb $(B)/reports/4_place.rpt
@@ -190,17 +213,62 @@ $(B)/reports.stamp: $(B)/4_place.odb FORCE
 $(B)/reports/4_place.rpt: $(B)/reports.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/reports.tcl,reports)
 
-# abstract of the placed slice, one session for each corner
+# abstract of the routed slice, one session for each corner; the landing checks take the placed one
+ABSTRACT_SOURCE ?= final
+ABSTRACT_SCRIPT := $(FLOW_SCRIPTS)/$(if $(filter final,$(ABSTRACT_SOURCE)),abstract_routed.tcl,abstract.tcl)
 abstract: $(B)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/$(DESIGN_NAME)_$(corner).lib)
 
-$(B)/abstract.stamp: $(B)/4_place.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_TCL) $(SDC_FILE))
+$(B)/abstract.stamp: $(B)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call stamp,$< $(ABSTRACT_SCRIPT) $(COMMON_TCL) $(SDC_FILE))
 
 $(B)/$(DESIGN_NAME).lef: $(B)/abstract.stamp
-	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_lef,ABSTRACT_CORNER=LEF)
+	$(call OPENROAD_RUN,$(ABSTRACT_SCRIPT),abstract_lef,ABSTRACT_CORNER=LEF)
 
 $(B)/$(DESIGN_NAME)_%.lib: $(B)/abstract.stamp
-	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/abstract.tcl,abstract_$*,ABSTRACT_CORNER=$*)
+	$(call OPENROAD_RUN,$(ABSTRACT_SCRIPT),abstract_$*,ABSTRACT_CORNER=$*)
+
+# clock tree, with setup repaired at the slow corner and hold at the fast one
+cts: $(B)/5_cts.odb
+route: $(B)/7_route.odb
+final: $(B)/final.odb $(B)/final.gds $(B)/reports/final_clock.rpt
+
+$(B)/5_cts.stamp: $(B)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE) $(CTS_EXTRA_INPUTS),$(call values,$(CTS_VARS)))
+
+$(B)/5_cts.odb: $(B)/5_cts.stamp
+	$(call STAGE_RUN,$(FLOW_SCRIPTS)/cts.tcl,5_cts)
+
+# global route with its repair, then detailed route with the hold repair on extracted parasitics
+$(B)/6_groute.stamp: $(B)/5_cts.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(ROUTE_VARS)))
+
+$(B)/6_groute.odb: $(B)/6_groute.stamp
+	$(call STAGE_RUN,$(FLOW_SCRIPTS)/route.tcl,6_groute,ROUTE_STAGE=global)
+
+$(B)/7_route.stamp: $(B)/6_groute.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(ROUTE_VARS)))
+
+$(B)/7_route.odb: $(B)/7_route.stamp
+	$(call STAGE_RUN,$(FLOW_SCRIPTS)/route.tcl,7_route,ROUTE_STAGE=detail)
+
+# fill, the final database, DEF, netlist and SPEF, then the stream and the clock report
+$(B)/final.stamp: $(B)/7_route.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(FINAL_VARS)))
+
+$(B)/final.odb: $(B)/final.stamp
+	$(call STAGE_RUN,$(FLOW_SCRIPTS)/finish.tcl,final)
+
+$(B)/final.gds: $(B)/final.odb $(FLOW_SCRIPTS)/gds.py $(ADDITIONAL_GDS)
+	@echo "klayout gds.py -> $(B)/logs/gds.log"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r $(FLOW_SCRIPTS)/gds.py > $(B)/logs/gds.log 2>&1 || \
+	  { tail -20 $(B)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(B)/logs/gds.log
+
+$(B)/reports/final_clock.rpt: $(B)/final.odb $(TSI_ROOT)/scripts/report_clock.tcl
+	@echo "openroad report_clock.tcl -> $(B)/logs/clock_final.log"
+	@CLOCK_REPORT_STAGE=final openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/clock_final.log \
+	  $(TSI_ROOT)/scripts/report_clock.tcl > $(B)/logs/clock_final.out 2>&1 || \
+	  { grep '^FAIL' $(B)/logs/clock_final.log; tail -5 $(B)/logs/clock_final.out; rm -f $@; exit 1; }
 
 # layout picture
 picture: $(B)/$(DESIGN_NAME)_placed.png

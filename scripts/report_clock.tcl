@@ -66,6 +66,7 @@ foreach pin [sta::all_registers -clock_pins] {
 if {![llength $registers]} {
   lappend problems "no register clock pins found"
 }
+set insertion {}
 foreach corner {slow fast} {
   out ""
   out "$corner corner: arrival at register clock pins"
@@ -87,6 +88,7 @@ foreach corner {slow fast} {
   }
   if {[llength $all]} {
     out [format "%-16s %6d %s" all [llength $all] [summary $all]]
+    lappend insertion [format "insertion %s %.1f" $corner [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
   }
 }
 
@@ -152,6 +154,12 @@ foreach inst [$block getInsts] {
   }
 }
 out "hold buffers $hold, clock buffers and inverters $clock_buffers"
+
+# the mean register arrival at each corner, which a level above leads this block's clock pin by
+out ""
+foreach line $insertion {
+  out $line
+}
 close $report
 
 if {[llength $problems]} {

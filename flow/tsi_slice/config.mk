@@ -65,5 +65,34 @@ export M6_ADJUSTMENT = 0.10
 # abstract for the top, one Liberty view for each corner
 export ABSTRACT_CORNERS = SS FF TT
 
+# clock tree: a tree for each zone and one for the clock gates, padded to the slowest at the fast
+# corner, where hold binds; the SRAM clock pins lead the registers that drive them by 60 ps
+export CLOCK_BALANCE_CORNER = fast
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable
+export CLOCK_ZONE_SPAN = 0.85
+export CLOCK_REPEATER = BUFx12_ASAP7_75t_L
+export CLOCK_BLOCK_REPEATERS = 8
+export CLOCK_CHAIN_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_CHAIN_LAST = BUFx8_ASAP7_75t_L
+export CLOCK_CHAIN_STEP = 12
+export CLOCK_CHAIN_PASSES = 5
+export CLOCK_CHAIN_TOLERANCE = 4
+export SRAM_CLOCK_OFFSET = 60
+export HOLD_SLACK_MARGIN = 5
+export CLOCK_ZONES = columns
+export CLOCK_FEED = tree
+export CTS_OTHER_CLOCKS =
+export BLOCK_INSERTION_DELAY =
+# the input strip is clocked 25 ps early: its inputs have no minimum delay from the mean arrival, so
+# with 5% early and late derates each input register would otherwise need about 30 ps of hold buffers
+export CLOCK_BRANCH_EARLY = zone0 25
+export HOLD_BUFFER_PERCENT = 20
+
+# routing: a run stops after the last iteration with its violations reported
+export DETAILED_ROUTE_END_ITERATION = 30
+export ROUTE_SEED = 42
+
 # layout picture, pixels for each um
 export PICTURE_SCALE = 5

@@ -72,5 +72,41 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export M6_ADJUSTMENT = 0.25
 
+# clock tree: a tree for each zone and one for the clock gates, padded to the slowest at the fast
+# corner, where hold binds; the SRAM clock pins lead the registers that drive them by 60 ps
+export CLOCK_BALANCE_CORNER = fast
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable
+export CLOCK_ZONE_SPAN = 0.85
+export CLOCK_REPEATER = BUFx12_ASAP7_75t_L
+export CLOCK_BLOCK_REPEATERS = 8
+export CLOCK_CHAIN_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_CHAIN_LAST = BUFx8_ASAP7_75t_L
+export CLOCK_CHAIN_STEP = 12
+export CLOCK_CHAIN_PASSES = 5
+export CLOCK_CHAIN_TOLERANCE = 4
+export SRAM_CLOCK_OFFSET = 60
+export HOLD_SLACK_MARGIN = 5
+# bands around the slices; the roots are fed by repeaters from the port, as the slices' pins are
+export CLOCK_ZONES = bands
+export CLOCK_FEED = repeaters
+export CTS_OTHER_CLOCKS = axi_clk
+export CLOCK_BRANCH_EARLY =
+# each slice pin leads the registers by the slice's mean register arrival at the fast corner
+SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/reports/final_clock.rpt
+export CTS_EXTRA_INPUTS = $(SLICE_CLOCK_REPORT)
+export BLOCK_INSERTION_DELAY = tsi_slice $(shell awk '$$1 == "insertion" && $$2 == "fast" {print $$3}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
+# the ingress inputs have no minimum delay from the mean arrival, so their hold buffers go past the stock cap
+export HOLD_BUFFER_PERCENT = 40
+
+# routing: a run stops after the last iteration with its violations reported
+export DETAILED_ROUTE_END_ITERATION = 30
+export ROUTE_SEED = 42
+
+# GDS: the slice's stream is merged; the SRAMs and register files have no layout in the kit
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # layout picture, pixels for each um
 export PICTURE_SCALE = 3
