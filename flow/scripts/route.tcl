@@ -78,19 +78,31 @@ if {$stage eq "global"} {
   detailed_route {*}$route_args
   save_stage 7_route
 
-  # hold on extracted parasitics: the repair's buffers, and the nets whose pins it added or moved,
-  # are routed again
-  extract_corners
-  set hold [worst_slack -min -scene fast]
-  utl::info FLW 86 [format "hold WNS %.1f ps at fast after detailed routing" $hold]
-  if {$hold < 0} {
+  # hold on extracted parasitics, in rounds: the cells already placed are locked, so only the repair's
+  # buffers move, and the nets whose pins they added are routed again
+  for {set round 0} {$round < $::env(HOLD_ECO_ROUNDS)} {incr round} {
+    extract_corners
+    set hold [worst_slack -min -scene fast]
+    utl::info FLW 86 [format "hold WNS %.1f ps at fast after detailed routing, round %d" $hold $round]
+    if {$hold >= 0} break
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
     set before [net_signatures]
     global_route -start_incremental
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    foreach inst $placed {
+      $inst setPlacementStatus LOCKED
+    }
     detailed_placement
-    set after [net_signatures]
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
     set changed 0
-    dict for {name signature} $after {
+    dict for {name signature} [net_signatures] {
       if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
       set wire [[[ord::get_db_block] findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -102,8 +114,6 @@ if {$stage eq "global"} {
     utl::info FLW 87 "$changed nets routed again after the hold repair"
     detailed_route {*}$route_args
     save_stage 7_route
-    extract_corners
-    utl::info FLW 88 [format "hold WNS %.1f ps at fast after the repair" [worst_slack -min -scene fast]]
   }
   set violations [detailed_route_num_drvs]
   utl::info FLW 81 "$violations router violations"

@@ -93,6 +93,7 @@ export HOLD_BUFFER_PERCENT = 20
 # routing: a run stops after the last iteration with its violations reported
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
+export HOLD_ECO_ROUNDS = 2
 
 # layout picture, pixels for each um
 export PICTURE_SCALE = 5

@@ -103,6 +103,7 @@ export HOLD_BUFFER_PERCENT = 40
 # routing: a run stops after the last iteration with its violations reported
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
+export HOLD_ECO_ROUNDS = 2
 
 # GDS: the slice's stream is merged; the SRAMs and register files have no layout in the kit
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds
