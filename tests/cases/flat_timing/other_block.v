@@ -1,0 +1,3 @@
+module other_block (clk);
+  input clk;
+endmodule
