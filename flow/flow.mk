@@ -24,7 +24,7 @@ ifeq ($(LEVEL),)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 .PHONY: platform test-release check-release slice-synth slice-place slice top-synth top-place ci-slice \
-  slice-final top-final layout \
+  slice-final top-final layout flat-timing flat-timing-cases \
   slice-abstract slice-check top-check slice-early top-early ci-slice-check ci-top-synth pictures
 
 # memory release
@@ -93,9 +93,17 @@ slice-final: platform
 	$(LEVEL_MAKE) LEVEL=tsi_slice final abstract
 
 top-final: slice-final
-	$(LEVEL_MAKE) LEVEL=tsi_top final
+	$(LEVEL_MAKE) LEVEL=tsi_top final abstract
 
 layout: slice-final top-final
+
+# flat timing of the routed top with the routed slice netlist and parasitics in all four instances
+flat-timing: platform
+	bash $(TSI_ROOT)/scripts/flat_timing.sh $(TSI_ROOT)/build/tsi_slice $(TSI_ROOT)/build/tsi_top $(TSI_ROOT)/build/flat_timing
+
+# the same check on spoiled inputs, each of which must fail
+flat-timing-cases: platform
+	bash $(TSI_ROOT)/tests/cases/flat_timing/run.sh $(TSI_ROOT)/build/tsi_slice $(TSI_ROOT)/build/tsi_top $(TSI_ROOT)/build/flat_timing_cases
 
 # clean slice build through global placement, with the landing checks
 ci-slice:
@@ -129,7 +137,7 @@ SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIER
   SYNTH_BLACKBOXES CORNER ASAP7_USE_VT ADDER_MAP_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS
 FLOORPLAN_VARS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN_Y MACRO_HALO CHANNEL_WIDTH INPUT_STRIP_WIDTH \
   READ_STRIP_MIN_WIDTH PAGE_MACRO_REGEXP DIE_WIDTH DIE_HEIGHT SLICE_CHANNEL EAST_MARGIN ALIGNER_X ALIGNER_MACRO_REGEXP
-PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
+PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M5_CORE_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
 GLOBAL_VARS := SUPPLY_PIN_LAYER PLACE_DENSITY GPL_ROUTABILITY_DRIVEN M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS ZONE_BOXES SCAN_DOMAINS SCAN_BLOCK_MASTER
 PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_OTHER_CLOCKS CLOCK_ZONES CLOCK_ZONE_SPAN CLOCK_FEED \
@@ -137,7 +145,10 @@ CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_OTHER_CLOCKS CLOCK_ZONES CL
   CLOCK_CHAIN_STEP CLOCK_CHAIN_PASSES CLOCK_CHAIN_TOLERANCE BLOCK_INSERTION_DELAY SRAM_CLOCK_OFFSET \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT
 ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED HOLD_ECO_ROUNDS
+  HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED
+ECO_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED ECO_ROUNDS ECO_SLEW_MARGIN ECO_CLOCK_GATE_SLEW CLOCK_REPEATER \
+  ECO_PORT_SKEW CLOCK_CHAIN_BUFFER
 FINAL_VARS := FILL_CELLS GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 values = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -153,7 +164,7 @@ OPENROAD_RUN = @mkdir -p $(B)/logs && echo "openroad $(notdir $(1)) -> $(B)/logs
   $(3) openroad -no_init -threads $(NUM_CORES) -exit -log $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).out 2>&1 || \
   { tail -20 $(B)/logs/$(2).out; echo "stage $(2) failed"; exit 1; }
 
-.PHONY: synth place abstract check ci cts route final
+.PHONY: synth place abstract check ci cts route eco final
 
 synth: $(B)/1_synth.v
 place: $(B)/4_place.odb $(B)/reports/4_place.rpt
@@ -172,8 +183,10 @@ $(B)/1_synth.v: $(B)/synth.stamp
 	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $@
 
 # scan swap
+# a block's LEF is read here into the database, so a new abstract starts the level again even where
+# synthesis gave the same netlist
 $(B)/2_1_scan.stamp: $(B)/1_synth.v FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/scan_swap.tcl $(COMMON_TCL))
+	$(call stamp,$< $(FLOW_SCRIPTS)/scan_swap.tcl $(COMMON_TCL) $(SYNTH_EXTRA_INPUTS))
 
 $(B)/2_1_scan.odb: $(B)/2_1_scan.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/scan_swap.tcl,2_1_scan)
@@ -230,6 +243,7 @@ $(B)/$(DESIGN_NAME)_%.lib: $(B)/abstract.stamp
 # clock tree, with setup repaired at the slow corner and hold at the fast one
 cts: $(B)/5_cts.odb
 route: $(B)/7_route.odb
+eco: $(B)/8_eco.odb
 final: $(B)/final.odb $(B)/final.gds $(B)/reports/final_clock.rpt
 
 $(B)/5_cts.stamp: $(B)/4_place.odb FORCE
@@ -238,7 +252,7 @@ $(B)/5_cts.stamp: $(B)/4_place.odb FORCE
 $(B)/5_cts.odb: $(B)/5_cts.stamp
 	$(call STAGE_RUN,$(FLOW_SCRIPTS)/cts.tcl,5_cts)
 
-# global route with its repair, then detailed route with the hold repair on extracted parasitics
+# global route with its repair, then detailed route
 $(B)/6_groute.stamp: $(B)/5_cts.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(ROUTE_VARS)))
 
@@ -251,8 +265,26 @@ $(B)/7_route.stamp: $(B)/6_groute.odb FORCE
 $(B)/7_route.odb: $(B)/7_route.stamp
 	$(call STAGE_RUN,$(FLOW_SCRIPTS)/route.tcl,7_route,ROUTE_STAGE=detail)
 
+# slew, setup and hold repaired on extracted parasitics, in rounds, with only the touched nets routed again
+$(B)/8_eco.stamp: $(B)/7_route.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(ECO_VARS)))
+
+$(B)/8_eco.odb: $(B)/8_eco.stamp
+	@cp $(B)/7_route.odb $(B)/8_eco_work.odb
+	@for round in $$(seq 0 $(ECO_ROUNDS)); do \
+	  for step in measure repair; do \
+	    if [ $$step = repair ] && { [ $$round -eq $(ECO_ROUNDS) ] || grep -qx clean $(B)/8_eco.status; }; then break 2; fi; \
+	    echo "openroad eco.tcl -> $(B)/logs/8_eco_$${step}_$$round.log"; \
+	    ECO_STEP=$$step ECO_ROUND=$$round openroad -no_init -threads $(NUM_CORES) -exit \
+	      -log $(B)/logs/8_eco_$${step}_$$round.log $(FLOW_SCRIPTS)/eco.tcl > $(B)/logs/8_eco_$${step}_$$round.out 2>&1 || \
+	      { tail -20 $(B)/logs/8_eco_$${step}_$$round.out; mv -f $(B)/8_eco_work.odb $(B)/8_eco_failed.odb; echo "stage 8_eco failed"; exit 1; }; \
+	  done; \
+	done
+	@tail -1 $(B)/8_eco.status
+	@mv -f $(B)/8_eco_work.odb $@
+
 # fill, the final database, DEF, netlist and SPEF, then the stream and the clock report
-$(B)/final.stamp: $(B)/7_route.odb FORCE
+$(B)/final.stamp: $(B)/8_eco.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(FINAL_VARS)))
 
 $(B)/final.odb: $(B)/final.stamp
@@ -293,6 +325,11 @@ check: $(B)/4_place.odb
 ci: $(B)/4_1_global.odb
 	$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk checks-4_1_global
 	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(NETLIST)
+
+# any script in the level's environment, for reports and inquiries: SCRIPT=file LOG=name
+.PHONY: tcl
+tcl:
+	$(call OPENROAD_RUN,$(SCRIPT),$(LOG))
 
 # landing checks on the database of any stage: constraints, endpoints, macros and supplies
 checks-%:

@@ -451,9 +451,10 @@ update_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup at the slow corner, then hold at the fast one
+# setup at the slow corner, then hold at the fast one; buffers stay, since on the estimates a long
+# wire looks faster bare, and the top's first routed run lost 160 ps on a 400 um scan input that way
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 set before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 utl::info FLW 67 "[expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"

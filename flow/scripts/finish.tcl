@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/corners.tcl
 
 set folder $::env(LEVEL_DIR)
 set reports $folder/reports
-load_corners $folder/7_route.odb
+load_corners $folder/8_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -39,6 +39,8 @@ export MACRO_ORIENTATIONS = {_low/} MY {_high/} R0 {^u_map} MY
 # power grid
 export SUPPLY_PIN_LAYER = M6
 export PDN_M5_PITCH = 5.4
+# the first routed slice dropped 1.0% at the cells beside the high macros' halos with 5.4 um
+export PDN_M5_CORE_PITCH = 2.7
 export PDN_M6_PITCH = 10.8
 export PDN_M6_OFFSET = 2.0
 
@@ -93,7 +95,14 @@ export HOLD_BUFFER_PERCENT = 20
 # routing: a run stops after the last iteration with its violations reported
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
-export HOLD_ECO_ROUNDS = 2
+# ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
+export ECO_ROUNDS = 3
+export ECO_SLEW_MARGIN = 10
+# clock slew at the registers behind a clock gate at the slow corner, in ps; sign-off holds clock pins to
+# 60 ps at the typical corner
+export ECO_CLOCK_GATE_SLEW = 80
+# the input strip is clocked early on purpose, so the slice's port registers are left as the tree made them
+export ECO_PORT_SKEW =
 
 # layout picture, pixels for each um
 export PICTURE_SCALE = 5

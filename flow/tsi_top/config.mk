@@ -92,6 +92,8 @@ export HOLD_SLACK_MARGIN = 5
 export CLOCK_ZONES = bands
 export CLOCK_FEED = repeaters
 export CTS_OTHER_CLOCKS = axi_clk
+# the clock report sets axi_clk's registers against clk's in the register file
+export CLOCK_MEET_GROUP = u_registers
 export CLOCK_BRANCH_EARLY =
 # each slice pin leads the registers by the slice's mean register arrival at the fast corner
 SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/reports/final_clock.rpt
@@ -103,7 +105,17 @@ export HOLD_BUFFER_PERCENT = 40
 # routing: a run stops after the last iteration with its violations reported
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
-export HOLD_ECO_ROUNDS = 2
+# ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
+export ECO_ROUNDS = 3
+export ECO_SLEW_MARGIN = 10
+# clock slew at the registers behind a clock gate at the slow corner, in ps; sign-off holds clock pins to
+# 60 ps at the typical corner
+export ECO_CLOCK_GATE_SLEW = 80
+# port registers more than this many ps ahead of the mean at the slow corner get a repeater; sign-off allows 47
+export ECO_PORT_SKEW = 35
+
+# abstract for the chip, one Liberty view for each corner
+export ABSTRACT_CORNERS = SS FF TT
 
 # GDS: the slice's stream is merged; the SRAMs and register files have no layout in the kit
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds

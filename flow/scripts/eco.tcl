@@ -1,0 +1,277 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+# ECO on the routed database, in rounds on extracted parasitics: slew and capacitance, then setup at the
+# slow corner and hold at the fast one. Cells that the repair leaves alone are locked, so only new and
+# resized cells move, and only the nets whose pins changed are routed again.
+
+set folder $::env(LEVEL_DIR)
+set reports $folder/reports
+file mkdir $reports
+
+# each instance's master and place
+proc cell_signatures {} {
+  set signatures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set signatures [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $signatures
+}
+
+# each net's pins with their cells' masters and places
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      concat [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]
+    }]]
+  }
+  return $signatures
+}
+
+# the tree ends at the clock gates, and repair_design leaves clock nets alone, so a gate whose registers
+# see a clock slew over the target gets a repeater at their centre; a repeater that still misses the
+# target after the next extraction is sized up
+proc load_slew {driver} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc drive_gated_clocks {target repeater} {
+  set changed 0
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match gated_* [file tail [$inst getName]]]} {
+      set slew [load_slew [$inst getName]/Y]
+      set sizes [lsearch -all -inline -glob $::env(CTS_BUFFERS) BUFx*]
+      lappend sizes BUFx16f_[lindex [split $master _] 1]_75t_[lindex [split $master _] end]
+      lappend sizes BUFx24_[lindex [split $master _] 1]_75t_[lindex [split $master _] end]
+      set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
+      if {$slew > $target && $next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        utl::info FLW 96 [format "%s: clock slew %.1f ps, sized to %s" [$inst getName] $slew $next]
+        incr changed
+      }
+      continue
+    }
+    if {![string match ICG* $master]} continue
+    set slew [load_slew [$inst getName]/GCLK]
+    if {$slew <= $target} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    insert_buffer -buffer_cell $repeater -net [$net getName] -location [list $x $y] \
+      -buffer_name gated_${name} -net_name gated_${name}_net
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+    utl::info FLW 97 [format "%s: clock slew %.1f ps at %d registers, repeater added" [$inst getName] $slew [llength $xs]]
+    incr changed
+  }
+  return $changed
+}
+
+# registers at the ports must stay near the mean arrival, which the port budgets count from; one whose
+# clock at the slow corner is earlier than the target allows gets a repeater on its own leaf branch
+proc port_registers {} {
+  set found {}
+  set seen {}
+  set front {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND CLOCK} || [$term getNet] eq "NULL"} continue
+    lappend front [list [$term getNet] [expr {[$term getIoType] eq "INPUT" ? "forward" : "backward"}]]
+  }
+  while {[llength $front]} {
+    set front [lassign $front item]
+    lassign $item net direction
+    if {[dict exists $seen [$net getName],$direction]} continue
+    dict set seen [$net getName],$direction 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+      if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+      if {[string match *DF* $master]} {
+        if {$pin in {D SI QN Q}} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+        if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+          lappend front [list $next $direction]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc delay_early_port_registers {target repeater} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set ports {}
+  foreach inst [port_registers] {
+    dict set ports $inst 1
+  }
+  set leaves {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $ports [$inst getName]] || $mean - [dict get $corners slow] <= $target * 1e-12} continue
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $pin $inst]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index 0
+  dict for {net loads} $leaves {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [[lindex $load 1] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    insert_buffer -buffer_cell $repeater -net $net -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list $x $y] -buffer_name port_delay_$index -net_name port_delay_${index}_net
+    utl::info FLW 98 "[llength $loads] port registers on $net more than $target ps early, repeater added"
+    incr index
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_delay_* [file tail [$inst getName]]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  return $index
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# each round is two sessions: one extracts and measures, and one repairs and routes a database that no
+# extraction has touched, since extraction drops the router's patches and the router then starts over
+set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+load_corners $folder/8_eco_work.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set spef $folder/8_eco.spef
+
+if {$step eq "measure"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set setup [worst_slack -max -scene slow]
+  set hold [worst_slack -min -scene fast]
+  set electrical [electrical_violations]
+  utl::info FLW 90 [format "round %d: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and capacitance violations" \
+    $round $setup $hold $electrical]
+  set status [open $folder/8_eco.status w]
+  puts $status [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 ? "clean" : "repair"}]
+  puts $status [format "setup %.1f hold %.1f electrical %d" $setup $hold $electrical]
+  close $status
+  exit
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_routing
+set setup [worst_slack -max -scene slow]
+
+# the router fails on a port net whose wire was taken down, so port nets and the cells on them stay
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
+set cells_before [cell_signatures]
+set nets_before [net_signatures]
+global_route -start_incremental
+utl::info FLW 95 "round $round: [drive_gated_clocks $::env(ECO_CLOCK_GATE_SLEW) $::env(CLOCK_REPEATER)] clock gates given a repeater or repeaters sized"
+if {$round == 0 && $::env(ECO_PORT_SKEW) ne ""} {
+  utl::info FLW 99 "[delay_early_port_registers $::env(ECO_PORT_SKEW) $::env(CLOCK_CHAIN_BUFFER)] port register branches delayed"
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+if {$setup < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# cells with the master and place they had keep them; new and resized ones are legalised around them
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+dict for {name signature} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+global_route -end_incremental
+utl::info FLW 91 "round $round: [expr {[llength [dict keys [cell_signatures]]] - [llength [dict keys $cells_before]]}] cells added, $changed nets routed again"
+detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $folder/8_eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(ROUTE_SEED) -verbose 1
+save_stage 8_eco_work
+
+set violations [detailed_route_num_drvs]
+utl::info FLW 92 "round $round: $violations router violations"
+if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
+  utl::error FLW 93 "antenna violations after the ECO"
+}
+if {$violations > 0} {
+  utl::error FLW 94 "$violations router violations remain after the ECO, see $reports/8_eco_drc.rpt"
+}
