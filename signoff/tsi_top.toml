@@ -1,10 +1,15 @@
 include = "signoff/tsi_top.limits.toml"
 design = "designs/tsi_top.json"
 
+# the routed top and the slice views it was built with; -D top=FOLDER or -D slice=FOLDER judges others
+[vars]
+top = "build/tsi_top"
+slice = "build/tsi_slice"
+
 [files]
-synth = "build/tsi_top/1_synth.v"
-odb = "build/tsi_top/final.odb"
-gds = "build/tsi_top/final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -36,9 +41,9 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 # the hardened partition, by its abstract
 [[macro]]
 name = "tsi_slice"
-lef = "build/tsi_slice/tsi_slice.lef"
-gds = "build/tsi_slice/final.gds"
-lib = { slow = "build/tsi_slice/tsi_slice_SS.lib", fast = "build/tsi_slice/tsi_slice_FF.lib", typical = "build/tsi_slice/tsi_slice_TT.lib" }
+lef = "$slice/tsi_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/tsi_slice_SS.lib", fast = "$slice/tsi_slice_FF.lib", typical = "$slice/tsi_slice_TT.lib" }
 
 # scan chains are stitched after synthesis
 [[inserted]]
@@ -46,3 +51,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement, through the slices"
+
+# AXI4-Lite: every response is OKAY or SLVERR, and accesses are whole 32-bit words
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+# slice read bits 30 to 26 are tied to 0, so the slice's Liberty view gives them no clock
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cfg_rdata[26]", "u_slice*.cfg_rdata[27]", "u_slice*.cfg_rdata[28]", "u_slice*.cfg_rdata[29]",
+        "u_slice*.cfg_rdata[30]"]
+to = ["u_registers.response_rdata"]
+reason = "constant 0 at the slice's output (no slice register has a field in read bits 30 to 26), so nothing crosses"
