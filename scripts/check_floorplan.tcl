@@ -248,13 +248,21 @@ if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[string index $layer 1] > [string index $top_layer 1]} {
-        lappend layer_problems "[$net getName] routed on $layer"
-        break
-      }
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layers {}
+    if {[$decoder getLayer] ne "NULL"} {
+      lappend layers [[$decoder getLayer] getName]
+    }
+    if {$step == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    }
+    set high [lsearch -inline -regexp $layers "^M\[[expr {[string index $top_layer 1] + 1}]-9\]$"]
+    if {$high ne ""} {
+      lappend layer_problems "[$net getName] routed on $high"
+      break
     }
   }
 }
