@@ -17,8 +17,8 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - A bank register drives the data input of the page macro beside it. With the macro clocked 60 ps after the register, hold at FF needs 60 + 50 + 8 = 118 ps against 30 to 60 ps of clock-to-output and wire, so each of the 1,268 macro inputs of a slice needs four to eight hold buffers.
      - serious
      - The SRAM clock pins are taken about 60 ps ahead of the leaves that drive their inputs, and the read cycle gains the 60 ps.
-     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers. On the first routed slice (run record First whole sign-off of the slice, extracted parasitics) the SRAM clock pins lead the registers that drive them by 39 to 79 ps at FF, the worst macro-input hold slack is 33.4 ps, and 2,070 hold buffers were added in all.
-     - passes on the first routed slice, open until the rebuilt slice is signed off
+     - slice clock tree and hold repair at FF, with the macro-input hold slack and the count of hold buffers. On the rebuilt slice (run record Rebuilt slice through sign-off, extracted parasitics) the SRAM clock pins lead the registers that drive them by 35 to 76 ps at FF, the worst macro-input hold slack is 20.8 ps, 691 hold buffers were added in all, and sign-off's hold check passes at +2.7 ps.
+     - passes on the rebuilt slice
    * - DR-2
      - After a completed write, the request, the acknowledge and their registered copies are all 1. A core reset alone clears only the core's copies, so the core replays the held write after release. An AXI reset alone clears only the AXI ends, so the slave drives BVALID with no transaction outstanding.
      - serious
@@ -53,14 +53,14 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - The SRAM Liberty of the kit puts 1.345 pJ on each clock edge, about 262 mW for the 80 macros against 110.4 mW by budget, and sign-off adds the budget on top. At about 2.7 W/mm2 the top grid misses its share of the IR drop.
      - serious
      - The run-time copy of the views drops the placeholder power tables, sign-off adds the budget to each instance, and power and IR figures are marked as resting on budgeted SRAM power. The IR drop is split 2.3% to the top and 0.7% to a slice.
-     - power and IR drop of both levels at sign-off, with the macro power shown per instance. The first routed slice gives 41.3 mW, of which 28.3 mW is the SRAMs' budget, and drops 1.01% (VDD) and 1.14% (VSS) against its 0.7% share.
-     - slice run, IR drop over its share and pending; top planned
+     - power and IR drop of both levels at sign-off, with the macro power shown per instance. The rebuilt slice gives 41.0 mW and passes its 0.7% share of IR drop on both rails, after the first routed slice had dropped 1.01% (VDD) and 1.14% (VSS) and the core grid's M5 pitch was halved.
+     - slice passes; top in the top's sign-off run
    * - DR-8
      - Over the port banks the macros block M1 to M4 and M5 runs north and south, so M6 alone carries about 765 east-west wires between groups 0 and 1. Stock straps leave about 1,150 tracks, and a global-route reduction of a quarter leaves about 860.
      - minor
      - Sparse M6 straps over the groups, the macro supply pins reached from M5, and a small M6 reduction.
-     - slice global route after placement (4_place_congestion.rpt, with the map in 4_place_congestion_map.rpt). M6 is 42.2% used after an 11.5% reduction, with no overflow on any layer.
-     - passes at placement, to be repeated after the clock tree
+     - slice global route after placement (4_place_congestion.rpt) and after the clock tree (logs/6_groute.log). On the rebuilt slice M6 is 42.5% used after an 11.5% reduction, with no overflow on any layer after the router's extra iterations, and detailed routing ends with no violation.
+     - passes on the rebuilt slice
    * - DR-9
      - With ``clk`` at 10 ns in shift, an ``axi_clk`` declared as divided by two is timed at 20 ns, so chain 8 and its ports are timed at half the shift rate.
      - minor

@@ -58,7 +58,7 @@ VDD and VSS are brought out on the M9 power mesh of the block. The static IR dro
 Hand-off views
 --------------
 
-The targets below are defined in the Makefile of the repository (through ``flow/flow.mk``) and build the views that exist so far from a checkout and the installed tools. Their output goes to ``build/tsi_slice`` and ``build/tsi_top``. The flow does not yet route either level, so the views that need a routed database are not yet built, and the slice views below come from the placed slice.
+The targets below are defined in the Makefile of the repository (through ``flow/flow.mk``) and build every view from a checkout and the installed tools. ``make layout`` runs both levels to GDS, the slice first, since the top is built against the slice's routed abstract. The views land in ``build/tsi_slice`` and ``build/tsi_top``.
 
 .. list-table::
    :header-rows: 1
@@ -68,31 +68,31 @@ The targets below are defined in the Makefile of the repository (through ``flow/
      - ``tsi_slice``
      - Use
    * - GDS
-     - not yet built
-     - not yet built
+     - ``final.gds`` (``make top-final``, with the slice's stream merged)
+     - ``final.gds`` (``make slice-final``)
      - chip assembly, DRC and LVS
    * - LEF abstract
-     - not yet built
-     - ``make slice-abstract`` (``tsi_slice.lef``)
+     - ``tsi_top.lef`` (``make top-final``)
+     - ``tsi_slice.lef`` (``make slice-final``)
      - chip floorplan and routing, and the top's own flow
    * - Liberty
-     - not yet built
-     - ``make slice-abstract`` (``tsi_slice_SS.lib``, ``tsi_slice_FF.lib``, ``tsi_slice_TT.lib``)
-     - chip timing
+     - ``tsi_top_SS.lib``, ``tsi_top_FF.lib``, ``tsi_top_TT.lib``
+     - ``tsi_slice_SS.lib``, ``tsi_slice_FF.lib``, ``tsi_slice_TT.lib``
+     - chip timing; each corner is written in a session of its own, without the clock pins' driving cells
    * - netlist
-     - ``make top-synth`` (``1_synth.v``), ``make top-place`` (``4_place.v``, slices as instances)
-     - ``make slice-synth`` (``1_synth.v``), ``make slice-place`` (``4_place.v``, with scan chains)
-     - LVS and gate-level simulation, from the routed netlist once it is built
+     - ``final.v`` (slices as instances)
+     - ``final.v`` (with scan chains)
+     - LVS and gate-level simulation
    * - SPEF
-     - not yet built
-     - not yet built
+     - ``final.spef``
+     - ``final.spef``
      - chip timing with the parasitics of the block
    * - SDC, func and shift
      - ``constraints/tsi_top_func.sdc``, ``constraints/tsi_top_shift.sdc``
      - ``constraints/tsi_slice_func.sdc``, ``constraints/tsi_slice_shift.sdc``
      - the clocks, budgets and exceptions that the block was closed with
 
-The SDC files are sources and are handed off as they stand. ``make slice`` and ``make top`` run each level through placement with its floorplan and flow checks and its layout picture.
+The SDC files are sources and are handed off as they stand. ``make signoff`` builds the layout and then runs the sign-off command on both levels and the project's own checks of the layout (floorplan targets, scan shift through every chain of the routed netlists, the four-state reset simulation and flat timing), and fails unless every step passes and both levels end with SIGNOFF PASS.
 
 The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view (``scripts/memory_release.py --kit KIT --out FOLDER`` writes the released platform to ``FOLDER/asap7``). The script deletes the ``fakeram_256x128`` views, so an instance of the withdrawn shape fails to map, and drops the placeholder power from the SRAM Liberty of the kit. ``scripts/check_no_256x128.py`` fails on any instance of the withdrawn shape in a netlist and can be run on the chip netlist. Timing through the SRAMs in the slice Liberty rests on typical-only SRAM views with a 10% derate and is an estimate.
 
@@ -107,6 +107,27 @@ The chip build must run the memory release script on its copy of the ASAP7 kit b
      - shows that an instance of ``fakeram_256x128`` fails to map against the released copy
    * - ``make check-release``
      - runs ``scripts/check_no_256x128.py`` on the synthesized and placed netlists of both levels
+
+Flat timing
+-----------
+
+Block sign-off times the top against the Liberty views of the slice, so a path through a slice pin is timed only up to the pin, and the clock tree inside the slices is not seen. ``make flat-timing`` (``scripts/flat_timing.sh SLICE_DIR TOP_DIR REPORT_DIR``) times the hierarchy flat. It links the routed netlist of the top with the routed netlist of the slice in all four instances, reads the SPEF of the top and then the SPEF of the slice for each instance, and reads the constraints of the top for each mode with all clocks propagated. Each mode and corner (func and shift at SS, FF and TT) is timed in an OpenSTA session of its own with one corner loaded. The typical-only SRAM views inside the slices carry the same 10% derate as in the slice constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - setup and hold
+     - any slack is negative, in either mode at SS, FF or TT
+   * - slice clock
+     - the mean clock arrival at the registers of a slice differs from that of the registers of the top by more than 30 ps at SS or FF
+   * - inputs
+     - a netlist, SPEF or constraint file is missing, a slice instance is not linked to the slice netlist, a cell other than a tap, fill or decap cell has no timing view, or a driver with a load lacks parasitics
+
+A session that stops, times out or gives no figures also fails the run. The report folder holds a report for each mode and corner with the failing endpoints, the worst path of each kind and the clock arrivals, and ``flat_timing.txt`` with the verdict. The six sessions run four at a time on one thread each and take about two and a half minutes.
+
+The port budgets of the top count from the mean clock arrival at the registers. In a flat run that mean includes the registers of the slices, so port paths move by the offset between slice and top clocks relative to block sign-off, which counts only the registers of the top. ``make flat-timing-cases`` runs the check on a missing and a partial slice SPEF, a wrong slice netlist and impossible clock uncertainty, and passes only if each of those runs fails.
 
 Scan test
 ---------

@@ -303,7 +303,7 @@ Slice
 
 The slice has 16 x 702.24 + 2 x 351.12 = 11,938 um2 of macros. The plan took 22,000 cells at about 0.11 um2 a cell (a scan flop takes 0.36), or about 2,500 um2, and at the utilization of 56% (cells, taps and macros over the core) it needed (11,938 + 2,500) / 0.56 = about 25,800 um2, or about 300 x 86 um. The floorplan script sizes the outline from the measured areas instead. The core height is set by the two page macros of a column, and the read strip takes the width that the utilization leaves.
 
-The placement of the trial netlist gives a slice of 295.2 x 88.56 um, with a core of 295.2 x 84.24 um and margins of 2.16 um north and south for the outer rails. It holds 2,069 um2 of cells and 114 um2 of taps beside the 11,938 um2 of macros, which is 56.8% of the core. The macros take 85% of the used area, so the halved cell count moves the outline by only a few percent. These figures will be replaced by those at RTL freeze, when the outline is fixed.
+The outline is fixed at RTL freeze from the frozen netlist. After the scan flops are swapped in, the slice's cells take 1,873.4 um2, and the row ends and taps that the floorplan inserts take 113.8 um2. At 56% the core then needs (1,873.4 + 113.8 + 11,938.1) / 0.56 = 24,866 um2, which at the core height of 84.24 um gives a width of 295.2 um on the site grid. The slice is 295.2 x 88.56 um, with a core of 295.2 x 84.24 um and margins of 2.16 um north and south for the outer rails. The macros take 86% of the used area, so the halved cell count against the plan moves the outline by only a few percent.
 
 From west to east the slice holds an input strip (write bus, calendar and configuration registers), the four port-bank groups for ports 0 to 3, the column of the two map macros, and the read strip at the east edge (map entries, grain state, substitution and egress registers). Inputs are placed on the west edge and the egress outputs on the east edge.
 

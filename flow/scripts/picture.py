@@ -21,7 +21,7 @@ def box(rect, colour, fill=True):
     x1 = max(x0 + 1, int((rect.xMax() - die.xMin()) / unit * scale))
     y0 = height - max(1, int((rect.yMax() - die.yMin()) / unit * scale))
     y1 = min(height, height - int((rect.yMin() - die.yMin()) / unit * scale))
-    y0 = max(0, y0)
+    y0 = max(0, min(y0, y1 - 1))
     if fill:
         image[y0:y1, x0:x1] = colour
     else:
@@ -57,11 +57,42 @@ for inst in block.getInsts():
     if master.getType() == "CORE_WELLTAP":
         box(inst.getBBox(), (200, 200, 200))
         continue
+    if master.getName().startswith(("FILLER", "DECAP")):
+        continue
     name = inst.getName()
     group = name.split("/")[0].split(".")[0] if name.startswith("u_") else "glue"
     if group not in groups:
         groups[group] = palette[len(groups) % len(palette)]
     box(inst.getBBox(), groups[group])
+
+# routed signal wires on M4 and above, one pixel wide, over the cells
+wire_colours = {"M4": (120, 160, 120), "M5": (200, 150, 60), "M6": (80, 110, 200), "M7": (170, 80, 170)}
+ends = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    layer = None
+    last = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in ends:
+            layer = decoder.getLayer()
+            last = None
+        elif step in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if step == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
+        elif step == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+            if last is not None and layer is not None and layer.getName() in wire_colours:
+                rect = odb.Rect(min(last[0], point[0]), min(last[1], point[1]), max(last[0], point[0]), max(last[1], point[1]))
+                box(rect, wire_colours[layer.getName()])
+            last = point
+
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         box(inst.getBBox(), (30, 30, 30), fill=False)
