@@ -25,7 +25,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/flow.mk "DONT_USE_
 
 .PHONY: platform test-release check-release slice-synth slice-place slice top-synth top-place ci-slice \
   slice-final top-final layout flat-timing flat-timing-cases \
-  slice-abstract slice-check top-check slice-early top-early ci-slice-check ci-top-synth pictures
+  slice-abstract slice-check top-check slice-early top-early ci-slice-check ci-top-synth pictures routed-pictures
 
 # memory release
 # the kit is judged by its listing of names, sizes and dates
@@ -80,6 +80,11 @@ top: top-place top-check
 pictures:
 	$(LEVEL_MAKE) LEVEL=tsi_slice picture
 	$(LEVEL_MAKE) LEVEL=tsi_top picture
+
+# pictures of the routed levels, wires on M4 and above drawn over the cells
+routed-pictures: layout
+	$(LEVEL_MAKE) LEVEL=tsi_slice routed-picture
+	$(LEVEL_MAKE) LEVEL=tsi_top routed-picture
 
 top-check: top-place
 	$(LEVEL_MAKE) LEVEL=tsi_top check
@@ -148,7 +153,7 @@ ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARG
   HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED
 ECO_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED ECO_ROUNDS ECO_SLEW_MARGIN ECO_CLOCK_GATE_SLEW CLOCK_REPEATER \
-  ECO_PORT_SKEW CLOCK_CHAIN_BUFFER
+  ECO_PORT_SKEW CLOCK_CHAIN_BUFFER ECO_NEIGHBOURS
 FINAL_VARS := FILL_CELLS GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 values = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -312,6 +317,12 @@ $(B)/$(DESIGN_NAME)_placed.png: $(B)/picture.stamp $(B)/4_place.odb
 	PICTURE_ODB=$(B)/4_place.odb PICTURE_PNG=$@ PICTURE_PIXELS_PER_UM=$(PICTURE_SCALE) \
 	  openroad -python -no_init -exit $(FLOW_SCRIPTS)/picture.py > $(B)/logs/picture.out 2>&1 || { tail -5 $(B)/logs/picture.out; exit 1; }
 	@echo "picture $@"
+
+.PHONY: routed-picture
+routed-picture: $(B)/final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(B)/$(DESIGN_NAME)_routed.png PICTURE_PIXELS_PER_UM=$(PICTURE_SCALE) \
+	  openroad -python -no_init -exit $(FLOW_SCRIPTS)/picture.py > $(B)/logs/routed_picture.out 2>&1 || { tail -5 $(B)/logs/routed_picture.out; exit 1; }
+	@echo "picture $(B)/$(DESIGN_NAME)_routed.png"
 
 # floorplan and scan targets on the placed design
 check: $(B)/4_place.odb

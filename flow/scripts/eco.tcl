@@ -261,6 +261,37 @@ dict for {name signature} [net_signatures] {
   }
   incr changed
 }
+
+# a new or moved cell can take the access points of its neighbours' pins, and the router then stops
+# on a net that was never touched (DRT-1231), so the neighbours' nets are routed again too; port
+# nets keep their wires, as above
+set rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set cells_after [expr {$::env(ECO_NEIGHBOURS) ? [cell_signatures] : {}}]
+set neighbours 0
+set margin [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 1}]
+dict for {name signature} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $signature} continue
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 < [$box xMin] - $margin || $x0 > [$box xMax] + $margin} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 89 "round $round: $neighbours nets beside new and moved cells routed again"
 global_route -end_incremental
 utl::info FLW 91 "round $round: [expr {[llength [dict keys [cell_signatures]]] - [llength [dict keys $cells_before]]}] cells added, $changed nets routed again"
 detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $folder/8_eco_maze.log \

@@ -103,6 +103,8 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CLOCK_GATE_SLEW = 80
 # the input strip is clocked early on purpose, so the slice's port registers are left as the tree made them
 export ECO_PORT_SKEW =
+# the slice routed its ECO rounds without touching the nets beside new cells
+export ECO_NEIGHBOURS = 0
 
 # layout picture, pixels for each um
 export PICTURE_SCALE = 5

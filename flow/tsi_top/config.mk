@@ -113,6 +113,8 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CLOCK_GATE_SLEW = 80
 # port registers more than this many ps ahead of the mean at the slow corner get a repeater; sign-off allows 47
 export ECO_PORT_SKEW = 35
+# the top's first ECO round stopped on a pin that a new neighbour had cut off (DRT-1231)
+export ECO_NEIGHBOURS = 1
 
 # abstract for the chip, one Liberty view for each corner
 export ABSTRACT_CORNERS = SS FF TT
