@@ -54,7 +54,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The run-time copy of the views drops the placeholder power tables, sign-off adds the budget to each instance, and power and IR figures are marked as resting on budgeted SRAM power. The IR drop is split 2.3% to the top and 0.7% to a slice.
      - power and IR drop of both levels at sign-off, with the macro power shown per instance. The rebuilt slice gives 41.0 mW and passes its 0.7% share of IR drop on both rails, after the first routed slice had dropped 1.01% (VDD) and 1.14% (VSS) and the core grid's M5 pitch was halved.
-     - slice passes; top in the top's sign-off run
+     - passes at both levels: the top's run gives 186.5 mW with the slices and drops 2.12% (VDD) and 2.27% (VSS) against its 2.3%
    * - DR-8
      - Over the port banks the macros block M1 to M4 and M5 runs north and south, so M6 alone carries about 765 east-west wires between groups 0 and 1. Stock straps leave about 1,150 tracks, and a global-route reduction of a quarter leaves about 860.
      - minor
@@ -66,7 +66,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - minor
      - The clock controller bypasses its divider in shift, the shift constraints declare ``axi_clk`` divided by one, and the integration notes state it.
      - sign-off timing in shift mode, showing both clocks at 10 ns
-     - planned
+     - shift mode timed in the top's whole sign-off at 10 ns: setup passes, and the worst hold misses (signoff/pending) are the register file's, as in func mode
    * - DR-10
      - Software writes the standby map for a new connection, sets the swap bit and then enables the grain. The grain write lands before the swap, and the old map's entry for that position goes out as data until the swap.
      - minor
@@ -84,7 +84,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - A pin-skew limit of 30 ps is added to the setup and hold uncertainty between the two clocks in both directions, and the integration notes state the limit.
      - the inter-clock uncertainty in the func and shift constraints of the top (hold 38 ps in both modes, setup 86.6 and 58.3 ps in func and 330 ps in shift), and sign-off timing of the top at FF
-     - in the constraints, timing planned
+     - in the constraints; the top's whole sign-off timed them at FF, and its hold misses (signoff/pending) are open
    * - DR-13
      - The AXI side sees ``rst_n`` later than the core does, so the slave could accept an address after the core had entered reset.
      - serious

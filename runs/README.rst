@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage worth recording. Slack is at the slow corner (SS) in ps, hold at the fast corner (FF). Clocks are ideal before the clock tree. SRAM timing rests on typical-only views with a 10% derate.
+One row for each run that reached a stage worth recording. Slack is at the slow corner (SS) in ps, hold at the fast corner (FF). Clocks are ideal before the clock tree. SRAM timing rests on typical-only views with a 10% derate. Routed figures are sign-off's where a sign-off run was made, and the flow's otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,33 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 2,313.7
      - signoff-slice-first.rst
+   * - first routed top
+     - top
+     - sign-off, checks without the bench
+     - -159.5
+     - not read
+     - -1.4
+     - 0
+     - not run
+     - 1,320.8
+     - top-first-route.rst
+   * - rebuilt slice
+     - slice
+     - sign-off, recorded
+     - +56.7
+     - 0
+     - +2.7
+     - 0
+     - pass
+     - 2,219.6
+     - signoff-slice-rebuilt.rst
+   * - rebuilt top
+     - top
+     - sign-off, recorded; flat timing
+     - -132.2
+     - not read
+     - -39.4
+     - 0
+     - pass
+     - 1,346.3
+     - signoff-top-rebuilt.rst

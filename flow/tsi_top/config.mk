@@ -106,7 +106,9 @@ export HOLD_BUFFER_PERCENT = 40
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
 # ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
-export ECO_ROUNDS = 3
+# one round at the top: a second round repaired hold at 607 endpoints, and its incremental global
+# route had not ended after 20 minutes
+export ECO_ROUNDS = 1
 export ECO_SLEW_MARGIN = 10
 # clock slew at the registers behind a clock gate at the slow corner, in ps; sign-off holds clock pins to
 # 60 ps at the typical corner
