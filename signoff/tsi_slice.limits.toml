@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.3]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# outline fixed at RTL freeze: 295.2 x 88.56 um, 56% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 26150

@@ -75,3 +75,8 @@ min = 135.6
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+# outline from the fixed slices, channels of 12 um or less and the west strip (335 x 405 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 136500
