@@ -5,6 +5,7 @@
     "rtl/tsi_axi_slave.sv",
     "rtl/tsi_calendar.sv",
     "rtl/tsi_clock_gate.sv",
+    "rtl/tsi_config_stage.sv",
     "rtl/tsi_regfile_64x64.sv",
     "rtl/tsi_registers.sv",
     "rtl/tsi_reset.sv",

@@ -116,7 +116,7 @@ Maps and grain state
 
 Two ``fakeram7_256x32`` macros hold map 0 and map 1 (``u_map.u_map0`` and ``u_map.u_map1``). The active map is read at edge 2 with address j, and the standby map serves the configuration bus. The map word is laid out as in Interface, section Maps and swap.
 
-The grain state is held in flops, two bits per position and calendar (N x 2 x 2 = 1,024 flops at N = 256), reset to idle and written over the configuration bus. The state of position j is selected by the position registered at edge 2 and registered at edge 3. The four flops of each position are clocked through a ``tsi_clock_gate`` wrapper of their own, so a slice has 256 gates of four flops each. The gate is enabled by a configuration write to the position and by the reset, which clears the state through the gates, and its test enable is ``scan_en``. The only other gates in the block are two in the register file of the top. One clocks the access registers (write flag, address, write data and strobes) when an access starts, and the other clocks the response registers (read data and error flag) when it finishes.
+The grain state is held in flops, two bits per position and calendar (N x 2 x 2 = 1,024 flops at N = 256), reset to idle and written over the configuration bus. The state of position j is selected by the position registered at edge 2 and registered at edge 3. The four flops of each position are clocked through a ``tsi_clock_gate`` wrapper of their own, so a slice has 256 gates of four flops each. The gate is enabled by a configuration write to the position and by the reset, which clears the state through the gates, and its test enable is ``scan_en``. The other gates in the block are in the top, two in the register file and two in each configuration stage. In the register file one clocks the access registers (write flag, address, write data and strobes) when an access starts, and the other clocks the response registers (read data and error flag) when it finishes. The gates of a configuration stage are given in Register access.
 
 Port conflicts and substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,6 +156,10 @@ Register access
 The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. Every AXI output and ``irq`` is driven from an ``axi_clk`` register, which leaves the 850 ps output budget to the chip. The slave hands each access to the register file on ``clk`` with a four-phase level handshake. The request is held with the write flag, address, write data and strobes until the acknowledge is seen, and then dropped. The acknowledge is raised with the read data and an error flag, held until the request falls, and then dropped.
 
 The register file decodes every address (Interface, section Registers), holds the control, status, interrupt, aligner and calendar registers, and reaches the slices over the configuration bus. Each slice has its own one-cycle ``cfg_req``. The write flag, the 10-bit word address and the write data are shared and held until the slice answers with a one-cycle ``cfg_done`` and its read data. One slice access is in flight at a time.
+
+The register file sits at the south end of the west strip, up to about 400 um from the slices. A single cycle over that distance does not fit the slice's port budgets (Timing budgets, Slice ports) at the slow corner, and the paths into slice 0 missed setup in the routed top (run record Rebuilt top through sign-off and flat timing). The slice and its budgets are frozen. The bus is therefore registered once more in each direction by a configuration stage (``tsi_config_stage``, ``u_config_stage0`` to ``u_config_stage3``) placed beside the west pins of its slice. A stage registers ``cfg_req`` and the returning ``cfg_done`` with the core reset. It takes the write flag, the address and the write data through a clock gate enabled by the incoming request and holds them until the next request to its slice, so the slice sees them held from its ``cfg_req`` to its ``cfg_done``. It takes the read data through a clock gate enabled by the slice's ``cfg_done``, so the data stays aligned with the registered done. The gates' test enable is ``scan_en``. Only the bits that the slice uses are staged, write data bits 25:16 and 9:0 and read data bits 31 and 25:0. The slice ignores the other write data bits and returns 0 in the other read data bits, so the stage drives them as 0. A stage holds 60 flops and two clock gates.
+
+The slice sees each request one cycle after the register file raises it, and the register file sees each answer one cycle after the slice gives it, so the stages add two ``clk`` cycles to every slice access. The register file waits for ``cfg_done`` from the stage of the selected slice and takes the read data with it. The response times at the AXI ports are given in Interface, section Register access. The core reset clears the registered request and done in the same cycle as the register file and the slices, so neither outlives a core reset.
 
 Read pipeline
 -------------
@@ -447,7 +451,7 @@ The slice budgets are set so that each top path through a slice pin fits in one 
      -
      -
 
-Each row adds up to one cycle, for example 590 + 30 + 295 + 28 = 943 ps for the inputs. At the wire rate of the read cycle (180 ps for about 220 um), 400 um of rebuffered spine takes about 330 ps. The input budget then leaves about 260 ps for the clock-to-output of the launch register and the branching of each bit to four slices. On the west outputs the spine and a 25 ps register setup take about 355 ps of the 530 ps that the budget gives the top. The minimum input and output delays are 0. In shift mode every slice port has 30% of the period (3 ns).
+Each row adds up to one cycle, for example 590 + 30 + 295 + 28 = 943 ps for the inputs. At the wire rate of the read cycle (180 ps for about 220 um), 400 um of rebuffered spine takes about 330 ps. The input budget then leaves about 260 ps for the clock-to-output of the launch register and the branching of each bit to four slices. On the west outputs the spine and a 25 ps register setup take about 355 ps of the 530 ps that the budget gives the top. The minimum input and output delays are 0. In shift mode every slice port has 30% of the period (3 ns). The configuration bus runs between a slice and its configuration stage beside the west pins (Register access), so its paths use only a small part of the top's share.
 
 Power, IR drop and threshold voltage
 ------------------------------------

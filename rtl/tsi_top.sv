@@ -102,6 +102,12 @@ module tsi_top #(
   logic [31:0]  cfg_wdata;
   logic [127:0] cfg_rdata;
   logic [3:0]   cfg_done;
+  logic [3:0]   slice_req;
+  logic [3:0]   slice_write;
+  logic [39:0]  slice_addr;
+  logic [127:0] slice_wdata;
+  logic [127:0] slice_rdata;
+  logic [3:0]   slice_done;
   logic [3:0]   stat_conflict;
   logic [7:0]   slice0_scan_out;
   logic [7:0]   slice1_scan_out;
@@ -304,6 +310,79 @@ module tsi_top #(
     .stat_conflict(stat_conflict)
   );
 
+  // configuration stages, each placed at the west pins of its slice
+  tsi_config_stage u_config_stage0 (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .cfg_req(cfg_req[0]),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata[31:0]),
+    .cfg_done(cfg_done[0]),
+    .slice_req(slice_req[0]),
+    .slice_write(slice_write[0]),
+    .slice_addr(slice_addr[9:0]),
+    .slice_wdata(slice_wdata[31:0]),
+    .slice_rdata(slice_rdata[31:0]),
+    .slice_done(slice_done[0])
+  );
+
+  tsi_config_stage u_config_stage1 (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .cfg_req(cfg_req[1]),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata[63:32]),
+    .cfg_done(cfg_done[1]),
+    .slice_req(slice_req[1]),
+    .slice_write(slice_write[1]),
+    .slice_addr(slice_addr[19:10]),
+    .slice_wdata(slice_wdata[63:32]),
+    .slice_rdata(slice_rdata[63:32]),
+    .slice_done(slice_done[1])
+  );
+
+  tsi_config_stage u_config_stage2 (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .cfg_req(cfg_req[2]),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata[95:64]),
+    .cfg_done(cfg_done[2]),
+    .slice_req(slice_req[2]),
+    .slice_write(slice_write[2]),
+    .slice_addr(slice_addr[29:20]),
+    .slice_wdata(slice_wdata[95:64]),
+    .slice_rdata(slice_rdata[95:64]),
+    .slice_done(slice_done[2])
+  );
+
+  tsi_config_stage u_config_stage3 (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .cfg_req(cfg_req[3]),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata[127:96]),
+    .cfg_done(cfg_done[3]),
+    .slice_req(slice_req[3]),
+    .slice_write(slice_write[3]),
+    .slice_addr(slice_addr[39:30]),
+    .slice_wdata(slice_wdata[127:96]),
+    .slice_rdata(slice_rdata[127:96]),
+    .slice_done(slice_done[3])
+  );
+
   // slices, with scan chains 0 to 7 threaded through them in order
   tsi_slice u_slice0 (
     .clk(clk),
@@ -317,12 +396,12 @@ module tsi_top #(
     .cal_swap(cal_swap),
     .wbus_data(wbus_data),
     .wbus_health(wbus_health),
-    .cfg_req(cfg_req[0]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata[31:0]),
-    .cfg_done(cfg_done[0]),
+    .cfg_req(slice_req[0]),
+    .cfg_write(slice_write[0]),
+    .cfg_addr(slice_addr[9:0]),
+    .cfg_wdata(slice_wdata[31:0]),
+    .cfg_rdata(slice_rdata[31:0]),
+    .cfg_done(slice_done[0]),
     .egr0_data(egr0_data),
     .egr0_valid(egr0_valid),
     .egr0_start(egr0_start),
@@ -344,12 +423,12 @@ module tsi_top #(
     .cal_swap(cal_swap),
     .wbus_data(wbus_data),
     .wbus_health(wbus_health),
-    .cfg_req(cfg_req[1]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata[63:32]),
-    .cfg_done(cfg_done[1]),
+    .cfg_req(slice_req[1]),
+    .cfg_write(slice_write[1]),
+    .cfg_addr(slice_addr[19:10]),
+    .cfg_wdata(slice_wdata[63:32]),
+    .cfg_rdata(slice_rdata[63:32]),
+    .cfg_done(slice_done[1]),
     .egr0_data(egr2_data),
     .egr0_valid(egr2_valid),
     .egr0_start(egr2_start),
@@ -371,12 +450,12 @@ module tsi_top #(
     .cal_swap(cal_swap),
     .wbus_data(wbus_data),
     .wbus_health(wbus_health),
-    .cfg_req(cfg_req[2]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata[95:64]),
-    .cfg_done(cfg_done[2]),
+    .cfg_req(slice_req[2]),
+    .cfg_write(slice_write[2]),
+    .cfg_addr(slice_addr[29:20]),
+    .cfg_wdata(slice_wdata[95:64]),
+    .cfg_rdata(slice_rdata[95:64]),
+    .cfg_done(slice_done[2]),
     .egr0_data(egr4_data),
     .egr0_valid(egr4_valid),
     .egr0_start(egr4_start),
@@ -398,12 +477,12 @@ module tsi_top #(
     .cal_swap(cal_swap),
     .wbus_data(wbus_data),
     .wbus_health(wbus_health),
-    .cfg_req(cfg_req[3]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata[127:96]),
-    .cfg_done(cfg_done[3]),
+    .cfg_req(slice_req[3]),
+    .cfg_write(slice_write[3]),
+    .cfg_addr(slice_addr[39:30]),
+    .cfg_wdata(slice_wdata[127:96]),
+    .cfg_rdata(slice_rdata[127:96]),
+    .cfg_done(slice_done[3]),
     .egr0_data(egr6_data),
     .egr0_valid(egr6_valid),
     .egr0_start(egr6_start),

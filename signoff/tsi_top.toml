@@ -62,11 +62,3 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
-
-# slice read bits 30 to 26 are tied to 0, so the slice's Liberty view gives them no clock
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.cfg_rdata[26]", "u_slice*.cfg_rdata[27]", "u_slice*.cfg_rdata[28]", "u_slice*.cfg_rdata[29]",
-        "u_slice*.cfg_rdata[30]"]
-to = ["u_registers.response_rdata"]
-reason = "constant 0 at the slice's output (no slice register has a field in read bits 30 to 26), so nothing crosses"
