@@ -10,13 +10,16 @@ set_wire_rc -clock -layer M5
 set corner $::env(CLOCK_BALANCE_CORNER)
 
 # rising-edge arrival in ps of the clock that reaches a pin; each register has one
-proc clock_arrival {pin} {
+proc clock_arrival {pin {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::corner
+  }
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   set clock [lindex [dict keys $times] 0]
-  if {$clock eq "" || ![dict exists $times $clock $::corner]} {
+  if {$clock eq "" || ![dict exists $times $clock $corner]} {
     utl::error FLW 60 "no clock arrival at $pin"
   }
-  return [expr {[dict get $times $clock $::corner] * 1e12}]
+  return [expr {[dict get $times $clock $corner] * 1e12}]
 }
 
 proc mean {values} {
@@ -223,7 +226,7 @@ proc set_chain {iterm feed count name {repeaters 0}} {
   set net $feed
   for {set index 0} {$index < $count} {incr index} {
     if {$index < $repeaters} {
-      set master $::env(CLOCK_REPEATER)
+      set master [expr {$name in $::block_chains ? $::env(CLOCK_BLOCK_REPEATER) : $::env(CLOCK_REPEATER)}]
     } elseif {$index == $count - 1} {
       set master $::env(CLOCK_CHAIN_LAST)
     } else {
@@ -309,9 +312,11 @@ foreach iterm $macro_pins {
 set earliest 0
 set fastest {}
 set index 0
+set block_chains {}
 foreach iterm $macro_pins {
   set master [[[$iterm getInst] getMaster] getName]
   if {[dict exists $::env(BLOCK_INSERTION_DELAY) $master]} {
+    lappend block_chains macro_$index
     set best ""
     for {set count 1} {$count <= $::env(CLOCK_BLOCK_REPEATERS)} {incr count} {
       set_chain $iterm $clock_net $count macro_$index $count
@@ -364,22 +369,83 @@ dict for {branch root} $branches {
 }
 set arrival [tcl::mathfunc::max $earliest {*}[dict values $bases]]
 set chains {}
+set others {}
 dict for {branch root} $branches {
   set early [expr {[dict exists $::env(CLOCK_BRANCH_EARLY) $branch] ? [dict get $::env(CLOCK_BRANCH_EARLY) $branch] : 0}]
-  dict set chains pad_$branch [list [$root findITerm A] [dict get $feeds $branch] [list branch_mean $branch] \
+  set chain [list [$root findITerm A] [dict get $feeds $branch] [list branch_mean $branch] \
     [expr {$arrival - $early}] [dict get $least $branch] [dict get $least $branch]]
+  if {$branch in $::env(CTS_OTHER_CLOCKS)} {
+    dict set others pad_$branch $chain
+  } else {
+    dict set chains pad_$branch $chain
+  }
 }
 fit_chains $chains
 
+# another clock's registers meet the core clock's registers of the group that they exchange data with,
+# whose mean can sit off the arrival of the whole tree
+proc group_mean {pattern} {
+  set pins {}
+  dict for {branch members} $::registers {
+    if {$branch in $::env(CTS_OTHER_CLOCKS)} continue
+    foreach pin $members {
+      if {[string match $pattern $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 68 "no core clock registers match $pattern"
+  }
+  return [mean [lmap pin $pins {clock_arrival $pin}]]
+}
+if {[dict size $others]} {
+  set meet [group_mean $::env(CLOCK_MEET_GROUP)*]
+  utl::info FLW 69 [format "core clock registers of %s at %.1f ps" $::env(CLOCK_MEET_GROUP) $meet]
+  dict for {name chain} $others {
+    dict set others $name [lreplace $chain 3 3 $meet]
+  }
+  fit_chains $others
+}
+
 # macro clock pins: a block leads the registers by its insertion delay, after its repeaters
+proc core_mean {corner} {
+  set values {}
+  dict for {branch members} $::registers {
+    if {$branch in $::env(CTS_OTHER_CLOCKS)} continue
+    foreach pin $members {
+      lappend values [clock_arrival $pin $corner]
+    }
+  }
+  return [mean $values]
+}
+
+# with the block's insertion delay known at both corners, its registers are set against the core
+# clock's registers at the mean of the two corners' offsets, since the block's tree and the
+# padding ahead of it do not slow down alike from the fast corner to the slow one
+proc block_offset {pin master} {
+  set offsets {}
+  foreach corner {slow fast} {
+    set insertion [dict get $::env([dict get {slow BLOCK_INSERTION_SLOW fast BLOCK_INSERTION_DELAY} $corner]) $master]
+    lappend offsets [expr {[clock_arrival $pin $corner] + $insertion - [core_mean $corner]}]
+  }
+  return [mean $offsets]
+}
+
+set both_corners [expr {[info exists ::env(BLOCK_INSERTION_SLOW)] && $::env(BLOCK_INSERTION_SLOW) ne ""}]
 set chains {}
 set index 0
 foreach iterm $macro_pins {
   set master [[[$iterm getInst] getMaster] getName]
   if {[dict exists $::env(BLOCK_INSERTION_DELAY) $master]} {
     set repeaters [dict get $fastest $index]
-    dict set chains macro_$index [list $iterm $clock_net [list clock_arrival [pin_name $iterm]] \
-      [expr {$arrival - [dict get $::env(BLOCK_INSERTION_DELAY) $master]}] $repeaters $repeaters]
+    if {$both_corners} {
+      dict set chains macro_$index [list $iterm $clock_net [list block_offset [pin_name $iterm] $master] \
+        0 $repeaters $repeaters]
+    } else {
+      dict set chains macro_$index [list $iterm $clock_net [list clock_arrival [pin_name $iterm]] \
+        [expr {$arrival - [dict get $::env(BLOCK_INSERTION_DELAY) $master]}] $repeaters $repeaters]
+    }
   }
   incr index
 }
@@ -453,10 +519,10 @@ report_worst_slack -min -digits 1
 
 # setup at the slow corner, then hold at the fast one; buffers stay, since on the estimates a long
 # wire looks faster bare, and the top's first routed run lost 160 ps on a 400 um scan input that way
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 set before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 utl::info FLW 67 "[expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
 
 detailed_placement

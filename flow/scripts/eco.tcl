@@ -175,6 +175,35 @@ proc delay_early_port_registers {target repeater} {
   return $index
 }
 
+# a long wire that extraction finds over the slew limit, where the estimates that repair_design buffers
+# by had it within, gets a repeater halfway along
+proc repeat_long_wires {limit repeater} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index 0
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * 1e12}]
+    if {$slew <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} continue
+    set driver [$db_net getFirstDriverInst]
+    if {$driver eq "NULL"} continue
+    set x0 [[$driver getBBox] xCenter]
+    set y0 [[$driver getBBox] yCenter]
+    set load [sta::sta_to_db_inst [$pin instance]]
+    set x1 [[$load getBBox] xCenter]
+    set y1 [[$load getBBox] yCenter]
+    if {abs($x1 - $x0) + abs($y1 - $y0) < 20 * $dbu} continue
+    insert_buffer -buffer_cell $repeater -net [get_full_name $net] -load_pins [list $pin] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name wire_repeat_$::env(ECO_ROUND)_$index -net_name wire_repeat_$::env(ECO_ROUND)_${index}_net
+    utl::info FLW 87 [format "%s: slew %.1f ps at the end of a long wire, repeater added" [get_full_name $pin] $slew]
+    incr index
+  }
+  return $index
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -201,17 +230,33 @@ if {$step eq "measure"} {
   set electrical [electrical_violations]
   utl::info FLW 90 [format "round %d: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and capacitance violations" \
     $round $setup $hold $electrical]
+
+  # a round that improves none of the three figures ends the stage
+  set verdict [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 ? "clean" : "repair"}]
+  if {$round > 0 && $verdict eq "repair"} {
+    set previous [open $folder/8_eco.status]
+    lassign [split [string trim [read $previous]] \n] last figures
+    close $previous
+    lassign $figures - last_setup - last_hold - last_electrical
+    if {$setup <= $last_setup && $hold <= $last_hold && $electrical >= $last_electrical} {
+      set verdict stalled
+      utl::info FLW 88 "round $round: no figure improved on the round before, the stage ends here"
+    }
+  }
   set status [open $folder/8_eco.status w]
-  puts $status [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 ? "clean" : "repair"}]
+  puts $status $verdict
   puts $status [format "setup %.1f hold %.1f electrical %d" $setup $hold $electrical]
   close $status
   exit
 }
 
+# nets that the repair changes lose their extracted parasitics and fall back to the estimates, which
+# must exist or the new wires would be timed as bare pins
+set_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-set_routing
 set setup [worst_slack -max -scene slow]
 
 # the router fails on a port net whose wire was taken down, so port nets and the cells on them stay
@@ -231,11 +276,12 @@ utl::info FLW 95 "round $round: [drive_gated_clocks $::env(ECO_CLOCK_GATE_SLEW) 
 if {$round == 0 && $::env(ECO_PORT_SKEW) ne ""} {
   utl::info FLW 99 "[delay_early_port_registers $::env(ECO_PORT_SKEW) $::env(CLOCK_CHAIN_BUFFER)] port register branches delayed"
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+utl::info FLW 86 "round $round: [repeat_long_wires $::env(ECO_MAX_SLEW) $::env(ECO_WIRE_REPEATER)] long wires repeated"
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 
 # cells with the master and place they had keep them; new and resized ones are legalised around them
 set locked {}

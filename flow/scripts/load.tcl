@@ -37,6 +37,15 @@ proc set_routing {} {
   set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
 }
 
+# hold repair uses the kit's delay cells, which the platform's dont-use list takes out with the other weak
+# cells; a plain buffer gives a third of their delay for most of their area
+proc repair_hold {} {
+  set cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $cells
+}
+
 # the scan enable is constant in each mode, so buffering it needs the case analysis lifted for a while
 proc with_scan_enable_free {script} {
   unset_case_analysis [get_ports scan_en]

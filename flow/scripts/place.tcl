@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # electrical repair, then setup
 with_scan_enable_free {
-  repair_design
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
@@ -16,7 +16,7 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 with_scan_enable_free {
-  repair_design
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 }
 detailed_placement
 check_placement -verbose

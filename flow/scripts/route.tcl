@@ -23,9 +23,9 @@ if {$stage eq "global"} {
 
   # repair on the routed estimates; only the nets that the repair touched are routed again
   global_route -start_incremental
-  repair_design
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repaired.rpt
 

@@ -109,7 +109,9 @@ if {$::env(SCAN_BLOCK_MASTER) ne ""} {
   set blocks [lmap entry [lsort -integer -decreasing -index 0 $blocks] {lindex $entry 1}]
 }
 
-# horizontal bands, each chain running east along the upper half of its band and back west along the lower
+# without blocks: horizontal bands, each chain running east along the upper half of its band and back
+# west along the lower; with blocks: every chain climbs from the scan pins on the south edge through its
+# share of each row of flops, then runs through the blocks north to south and ends beside the pins again
 set first_chain 0
 set stitched 0
 foreach {clock count} $::env(SCAN_DOMAINS) {
@@ -120,30 +122,41 @@ foreach {clock count} $::env(SCAN_DOMAINS) {
     list [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0] $inst
   }]]
   set total [llength $flops]
+  set through_blocks [expr {$clock eq "clk" && [llength $blocks] > 0}]
   for {set band 0} {$band < $count} {incr band} {
     set chain [expr {$first_chain + $band}]
-    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set order [concat \
-      [lsort -integer -increasing -index 1 [lrange $members $half end]] \
-      [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]]
+    if {$through_blocks} {
+      set order {}
+      for {set row 0} {$row < $total} {incr row $count} {
+        set members [lsort -integer -index 1 [lrange $flops $row [expr {$row + $count - 1}]]]
+        if {$band < [llength $members]} {
+          lappend order [lindex $members $band]
+        }
+      }
+    } else {
+      set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+      set half [expr {[llength $members] / 2}]
+      set order [concat \
+        [lsort -integer -increasing -index 1 [lrange $members $half end]] \
+        [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]]
+    }
 
     set driver [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
     if {$driver eq "NULL" || $output eq "NULL"} {
       utl::error FLW 32 "no scan ports for chain $chain"
     }
-    if {$clock eq "clk"} {
-      foreach inst $blocks {
-        link $driver [$inst findITerm "scan_in\[$band\]"]
-        set driver [$inst findITerm "scan_out\[$band\]"]
-      }
-    }
     foreach entry $order {
       set inst [lindex $entry 2]
       link $driver [$inst findITerm SI]
       set driver [$inst findITerm QN]
       incr stitched
+    }
+    if {$through_blocks} {
+      foreach inst $blocks {
+        link $driver [$inst findITerm "scan_in\[$band\]"]
+        set driver [$inst findITerm "scan_out\[$band\]"]
+      }
     }
     link $driver $output
     utl::info FLW 33 "chain $chain on $clock: [llength $order] flops, [expr {$clock eq "clk" ? [llength $blocks] : 0}] blocks"

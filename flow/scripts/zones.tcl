@@ -1,9 +1,21 @@
-# without boxes in um, the zones are the full-height strips between macro columns, west to east
+# without boxes in um, the zones are the full-height strips between macro columns, west to east; a box
+# given as "west_of INSTANCE WIDTH" is a strip of that width along the instance's west edge, outside its halo
 proc zone_boxes {given} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   if {[llength $given]} {
-    return [lmap box $given {lmap value $box {expr {round($value * $unit)}}}]
+    return [lmap box $given {
+      if {[lindex $box 0] eq "west_of"} {
+        set inst [$block findInst [lindex $box 1]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 43 "no instance [lindex $box 1] for a zone"
+        }
+        set edge [expr {[[$inst getBBox] xMin] - round($::env(MACRO_HALO) * $unit)}]
+        list [expr {$edge - round([lindex $box 2] * $unit)}] [[$inst getBBox] yMin] $edge [[$inst getBBox] yMax]
+      } else {
+        lmap value $box {expr {round($value * $unit)}}
+      }
+    }]
   }
   set core [$block getCoreArea]
   return [lmap span [zone_spans] {list [lindex $span 0] [$core yMin] [lindex $span 1] [$core yMax]}]

@@ -57,6 +57,9 @@ export ZONE_CELLS = \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
   {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
 export SETUP_SLACK_MARGIN = 0
+# a 130 um wire from a 16x buffer to a port register reached 397 ps of slew on extracted parasitics, where
+# the estimates had it within the limit
+export MAX_WIRE_LENGTH = 100
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -83,13 +86,16 @@ export CLOCK_CHAIN_PASSES = 5
 export CLOCK_CHAIN_TOLERANCE = 4
 export SRAM_CLOCK_OFFSET = 60
 export HOLD_SLACK_MARGIN = 5
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export CLOCK_ZONES = columns
 export CLOCK_FEED = tree
 export CTS_OTHER_CLOCKS =
 export BLOCK_INSERTION_DELAY =
-# the input strip is clocked 25 ps early: its inputs have no minimum delay from the mean arrival, so
-# with 5% early and late derates each input register would otherwise need about 30 ps of hold buffers
-export CLOCK_BRANCH_EARLY = zone0 25
+export BLOCK_INSERTION_SLOW =
+export CLOCK_BLOCK_REPEATER = $(CLOCK_REPEATER)
+# every branch meets the mean; the input strip's hold is met by delay cells on its inputs, since an early
+# strip left 17 port registers 0.13 ps over the port skew limit at the slow corner
+export CLOCK_BRANCH_EARLY =
 export HOLD_BUFFER_PERCENT = 20
 
 # routing: a run stops after the last iteration with its violations reported
@@ -98,11 +104,14 @@ export ROUTE_SEED = 42
 # ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
 export ECO_ROUNDS = 3
 export ECO_SLEW_MARGIN = 10
+# the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
+export ECO_MAX_SLEW = 320
+export ECO_WIRE_REPEATER = BUFx4_ASAP7_75t_L
 # clock slew at the registers behind a clock gate at the slow corner, in ps; sign-off holds clock pins to
 # 60 ps at the typical corner
 export ECO_CLOCK_GATE_SLEW = 80
-# the input strip is clocked early on purpose, so the slice's port registers are left as the tree made them
-export ECO_PORT_SKEW =
+# port registers more than this many ps ahead of the mean at the slow corner get a repeater; sign-off allows 47
+export ECO_PORT_SKEW = 35
 # the slice routed its ECO rounds without touching the nets beside new cells
 export ECO_NEIGHBOURS = 0
 

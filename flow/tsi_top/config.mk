@@ -55,17 +55,20 @@ export PDN_M6_OFFSET = 2.0
 export PDN_M7_PITCH = 10.8
 export PDN_MESH_PITCH = 21.6
 
-# scan: chains 0 to 7 run through the four slices, then the top's own clk registers; chain 8 is axi_clk alone
+# scan: chains 0 to 7 climb through the top's own clk registers, then run through slices 0 to 3; chain 8 is axi_clk alone
 export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_BLOCK_MASTER = tsi_slice
 
-# placement, with the register file and the AXI slave held at the south end of the strip (box in um)
+# placement, with the register file and the AXI slave held at the south end of the strip (box in um), and
+# each configuration stage in a strip along its slice's west edge
 export PLACE_DENSITY = 0.60
 # the strip and channels carry no routing pressure; in routability mode the cells spread and took 1,400 more buffers
 export GPL_ROUTABILITY_DRIVEN = 0
-export ZONE_CELLS = {u_registers* u_axi*}
-export ZONE_BOXES = {0 2.16 60 14.5}
+export ZONE_CELLS = {u_registers* u_axi*} {u_config_stage0*} {u_config_stage1*} {u_config_stage2*} {u_config_stage3*}
+export ZONE_BOXES = {0 2.16 60 14.5} {west_of u_slice0 8} {west_of u_slice1 8} {west_of u_slice2 8} {west_of u_slice3 8}
 export SETUP_SLACK_MARGIN = 0
+# long wires in the strip are repeated before extraction finds their slew
+export MAX_WIRE_LENGTH = 100
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -88,6 +91,7 @@ export CLOCK_CHAIN_PASSES = 5
 export CLOCK_CHAIN_TOLERANCE = 4
 export SRAM_CLOCK_OFFSET = 60
 export HOLD_SLACK_MARGIN = 5
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # bands around the slices; the roots are fed by repeaters from the port, as the slices' pins are
 export CLOCK_ZONES = bands
 export CLOCK_FEED = repeaters
@@ -99,6 +103,10 @@ export CLOCK_BRANCH_EARLY =
 SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/reports/final_clock.rpt
 export CTS_EXTRA_INPUTS = $(SLICE_CLOCK_REPORT)
 export BLOCK_INSERTION_DELAY = tsi_slice $(shell awk '$$1 == "insertion" && $$2 == "fast" {print $$3}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
+# the slice pins are set at the mean of their offsets at both corners, and are fed by chains of the small
+# buffers that pad the top's own branches, so that both slow down alike from the fast corner to the slow
+export BLOCK_INSERTION_SLOW = tsi_slice $(shell awk '$$1 == "insertion" && $$2 == "slow" {print $$3}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
+export CLOCK_BLOCK_REPEATER = BUFx4_ASAP7_75t_L
 # the ingress inputs have no minimum delay from the mean arrival, so their hold buffers go past the stock cap
 export HOLD_BUFFER_PERCENT = 40
 
@@ -110,6 +118,9 @@ export ROUTE_SEED = 42
 # route had not ended after 20 minutes
 export ECO_ROUNDS = 1
 export ECO_SLEW_MARGIN = 10
+# the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
+export ECO_MAX_SLEW = 320
+export ECO_WIRE_REPEATER = BUFx4_ASAP7_75t_L
 # clock slew at the registers behind a clock gate at the slow corner, in ps; sign-off holds clock pins to
 # 60 ps at the typical corner
 export ECO_CLOCK_GATE_SLEW = 80
