@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/handoff.mk
 
 # landing checks; the README names this target
 .PHONY: test
@@ -9,3 +10,9 @@ test:
 .PHONY: signoff
 signoff:
 	@bash $(TSI_ROOT)/scripts/signoff.sh $(TSI_ROOT)/build/signoff_make
+
+# hand-off views of both levels from their final files, with the checksums, then held to each other
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.sha256
+	$(HANDOFF_PYTHON) $(TSI_ROOT)/scripts/check_handoff.py $(HANDOFF_DIR)
+	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level)_power.v)

@@ -24,10 +24,62 @@ Clocks
 
 The clock controller must bypass its divider in shift mode, because the shift constraints of the block declare ``axi_clk`` as ``clk`` divided by one. The skew between the ``clk`` and ``axi_clk`` pins must stay within 30 ps in both directions at all corners. Block sign-off includes these 30 ps in the uncertainty between the two clocks and no more, so a larger skew at the pins is not covered. Both clock pins are on the south edge.
 
+Each clock pin feeds a tree of its own inside the block, and the ``axi_clk`` tree is balanced to the arrival of the ``clk`` tree at the register file. The chip tree must therefore deliver the two pins with their rising edges aligned, and it sees each pin as a sink with the insertion delay below. The figures are the mean clock arrival at the registers, counted from the pin on extracted parasitics. SS and FF come from the clock reports of the final databases (run records Rebuilt slice through sign-off and Rebuilt top through sign-off and flat timing). TT comes from ``make handoff`` on the same databases, which prints all three corners in the header of each hand-off SDC and agrees with the clock reports at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock pin
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``tsi_top``
+     - ``clk``
+     - 1,385 of the top's own
+     - 700.0 ps
+     - 516.4 ps
+     - 410.0 ps
+   * - ``tsi_top``
+     - ``axi_clk``
+     - 98 of the AXI slave
+     - 718.0 ps
+     - 530.8 ps
+     - 419.3 ps
+   * - ``tsi_slice``
+     - ``clk``
+     - 2,865
+     - 375.8 ps
+     - 284.0 ps
+     - 232.8 ps
+
+Inside the top each slice clock pin is fed ahead of the top's registers by about the slice's insertion delay, so that the slice registers meet the top's within 30 ps. Flat timing checks this. In run record Rebuilt top through sign-off and flat timing it holds at FF, but at SS three slices' registers sit 36 to 56 ps ahead of the top's. The ``clk`` registers of the register file sit 23.9 ps (SS) and 18.7 ps (FF) ahead of the ``axi_clk`` registers of the slave.
+
+The constraints generate ``axi_clk`` from ``clk`` on the block's own ``axi_clk`` port, since the divider is in the chip. OpenSTA reports this as STA-1062 (no path from the master clock to the generated clock's source pin) and times ``axi_clk`` with the declared ratio. The chip's own constraints should generate ``axi_clk`` at the divider's output instead.
+
 Resets and strobes
 ------------------
 
-``rst_n`` is sampled on ``clk`` and ``axi_rst_n`` on ``axi_clk``, both active low. The block contains no reset synchronizer, so the reset controller of the chip must deliver each reset synchronous to its clock within the input budget. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles (Interface, section Resets). Either may be applied alone or with the other, in any order.
+``rst_n`` is sampled on ``clk`` and ``axi_rst_n`` on ``axi_clk``, both active low. The block contains no reset synchronizer, so the reset controller of the chip must deliver each reset synchronous to its clock within the input budget. Either may be applied alone or with the other, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - the core (calendar, aligners, map select, grain state, counters, egress valid); the slave takes no address meanwhile
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles
+     - the AXI front end only; traffic and registers run on
+
+The lengths and the outcome of accesses that a reset cuts off are given in Interface, section Resets.
 
 ``round_start`` is sampled on ``clk`` and must be high for one cycle at calendar position 0 of each round, N cycles apart. The first strobe after a core reset starts the calendar. A strobe at any other position re-phases the calendar, counts in CAL_ERRORS, and sends egress AIS until whole rounds are written again, so the frame timing of the chip should keep the strobe periodic.
 
@@ -36,77 +88,168 @@ Ingress streams
 
 Each ingress stream must deliver exactly N words a round, one every cycle with ``ing<p>_valid`` high, and mark word 0 with ``ing<p>_start``. Its start must lead calendar position 0 by 4 to 56 cycles, with the lead counted as in Interface, section Ingress and alignment. The lead taken at the last lock is read in ALIGN_STATUS.LEAD. The hardware takes leads of 1 to 63 cycles, so the window leaves margin for drift of the framers.
 
-Ports and power
----------------
+Pins
+----
+
+The top is 335.016 x 405.0 um. Its four slices are stacked against the east edge, slice 0 at the north, and each ingress port and each egress pair sits in the band of the slice that serves it. Signal pins are on M4 on the west and east edges and on M5 on the south edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer
+     - Placement
    * - west
-     - ``ing0_*`` to ``ing3_*``, beside the framers
+     - ``ing0_*`` to ``ing3_*``
+     - M4
+     - port p in the band of slice p, beside its aligner (port 0 at y 314.1 to 326.6 um, port 3 at y 92.1 to 104.5 um)
    * - east
-     - ``egr0_*`` to ``egr7_*``, toward the fabric
+     - ``egr0_*`` to ``egr7_*``
+     - M4
+     - streams 2s and 2s+1 in the band of slice s, toward the fabric (streams 0 and 1 at y 348.0 to 372.9 um, streams 6 and 7 at y 49.9 to 74.9 um)
    * - south
      - ``s_axi_*``, ``irq``, ``round_start``, ``rst_n``, ``axi_rst_n``, ``clk``, ``axi_clk``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - x 1.0 to 173.2 um, below the register file and the AXI slave
 
-``irq`` is a level on ``axi_clk``.
+``irq`` is a level on ``axi_clk``. The slice is 295.218 x 88.56 um and has its inputs and its configuration and scan outputs on the west edge and ``egr0_*`` and ``egr1_*`` on the east edge, all on M4, with ``clk`` at the middle of the west edge (y 44.256 um).
 
-VDD and VSS are brought out on the M9 power mesh of the block. The static IR drop limit of 3% per rail is counted from these pins, 2.3% in the top mesh and 0.7% inside a slice, so the drop in the chip grid down to the block pins is outside it. The power estimate is given in Specification, section Power, IR drop and threshold voltage. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
+Power
+-----
+
+Both levels have one supply pair, VDD and VSS, and no other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Grid
+     - Static IR limit
+     - Static IR, sign-off
+   * - ``tsi_top``
+     - 16 VDD and 16 VSS straps on M9, 1.6 um wide at a 21.6 um pitch, north to south over the whole height
+     - M1 and M2 rails, M5 at 5.4 um, M6 at 10.8 um, M7 at 10.8 um, M8 and M9 mesh at 21.6 um; M7 straps over each slice reach its M6 pins, M5 straps reach the aligner buffers' M4 pins
+     - 2.3%, from the M9 pins to the slice pins
+     - 2.12% VDD, 2.27% VSS
+   * - ``tsi_slice``
+     - 8 VDD and 8 VSS straps on M6, 0.288 um wide at a 10.8 um pitch, west to east over the whole width
+     - M1 and M2 rails, M5 at 2.7 um between the macros and 5.4 um over them, M6 at 10.8 um; the SRAMs' M4 pins are reached from M5
+     - 0.7%, inside the slice
+     - 0.51% on each rail
+
+The static IR drop limit of 3% per rail is counted from the M9 pins of the top and divided between the levels because their drops add, so the drop in the chip grid down to the block pins is outside it. The sign-off figures are those of the run records named under Clocks. The chip grid must reach every M9 strap of the block. The power estimate is given in Specification, section Power, IR drop and threshold voltage, and sign-off measured 186.5 mW for the top with its four slices. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
+
+Scan test
+---------
+
+``scan_en`` must be held at 0 in function mode and at 1 in shift, with both clocks at 10 ns and the divider bypassed. The resets are synchronous, so the test controller needs no reset bypass, and every clock gate takes ``scan_en`` as its test enable, so every register shifts.
+
+The block has nine chains. Chains 0 to 7 run on ``clk``. Chain k enters at ``scan_in[k]`` on the south edge and climbs the west strip through its share of the top's own ``clk`` registers. The registers are taken in rows from south to north, one a row for each chain, so the shares differ by at most one. The chain then runs through chain k of slices 0, 1, 2 and 3, from north to south, and leaves at ``scan_out[k]`` beside the south pins. Chain 8 holds the ``axi_clk`` registers of the AXI slave alone, so no chain changes clock.
+
+Each slice has eight chains, ``scan_in[k]`` to ``scan_out[k]`` on its west edge. Chain k lies in the k-th of eight horizontal bands of the slice's registers, counted from the south, and runs east along the upper half of its band and back west along the lower half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+   * - top 0 to 7
+     - ``clk``
+     - the top's share, then 4 x slice chain k
+   * - top 8
+     - ``axi_clk``
+     - 98
+   * - slice 0 to 6
+     - ``clk``
+     - 358 each
+   * - slice 7
+     - ``clk``
+     - 359
+
+On the routed top of run record Rebuilt top through sign-off and flat timing, the 1,385 own ``clk`` registers gave 173 or 174 to each chain and top chains of 1,605 to 1,610 registers. The configuration stages added to the top since then bring 240 more registers, so the lengths of a new build are read from its floorplan check, which prints every chain (``INFO chain k: N flops, B blocks``) and which the scan shift simulation (``tests/scan/run.sh``) takes as its expected lengths.
+
+Chains are stitched from each register's QN output to the next scan input, so a chain with an odd number of registers delivers its bits inverted. The shift ports have 30% of the 10 ns period at the block. ``scan_en`` is held constant by case analysis in each mode, so its change between shift and capture is not timed and it must settle for a whole shift cycle before the capture edge.
 
 Hand-off views
 --------------
 
-The targets below are defined in the Makefile of the repository (through ``flow/flow.mk``) and build every view from a checkout and the installed tools. ``make layout`` runs both levels to GDS, the slice first, since the top is built against the slice's routed abstract. The views land in ``build/tsi_slice`` and ``build/tsi_top``.
+``make layout`` runs both levels to GDS, the slice first, since the top is built against the slice's routed abstract. ``make handoff`` then builds the hand-off of both levels from their final files into ``build/handoff`` (``HANDOFF_DIR=FOLDER`` moves it, and the logs go to the folder's name with ``_logs`` added). It copies the views that the flow writes, writes the netlist with supply pins and the constraints of each mode, adds the memory release script and the netlist check, and writes ``manifest.sha256`` with a SHA-256 checksum of every file, which ``sha256sum -c manifest.sha256`` verifies in the folder. It then runs ``scripts/check_handoff.py`` on the folder and ``scripts/check_no_256x128.py`` on the four netlists. It never starts a layout stage, and a missing final file stops it with a message. ``make handoff`` is also a step of ``make signoff``, right after the layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``tsi_top``
-     - ``tsi_slice``
+   * - File, for each level
+     - Made from
      - Use
-   * - GDS
-     - ``final.gds`` (``make top-final``, with the slice's stream merged)
-     - ``final.gds`` (``make slice-final``)
+   * - ``<level>.gds``
+     - the level's stream, the top's with the slice's stream merged
      - chip assembly, DRC and LVS
-   * - LEF abstract
-     - ``tsi_top.lef`` (``make top-final``)
-     - ``tsi_slice.lef`` (``make slice-final``)
-     - chip floorplan and routing, and the top's own flow
-   * - Liberty
-     - ``tsi_top_SS.lib``, ``tsi_top_FF.lib``, ``tsi_top_TT.lib``
-     - ``tsi_slice_SS.lib``, ``tsi_slice_FF.lib``, ``tsi_slice_TT.lib``
-     - chip timing; each corner is written in a session of its own, without the clock pins' driving cells
-   * - netlist
-     - ``final.v`` (slices as instances)
-     - ``final.v`` (with scan chains)
-     - LVS and gate-level simulation
-   * - SPEF
-     - ``final.spef``
-     - ``final.spef``
+   * - ``<level>.lef``
+     - the abstract of the routed level
+     - chip floorplan and routing
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - timing models of the routed level on its SPEF, one session for each corner
+     - chip timing
+   * - ``<level>.v``
+     - the netlist of the final database, without supply pins
+     - chip timing and gate-level simulation
+   * - ``<level>_power.v``
+     - ``write_verilog -include_pwr_gnd`` on the final database (``scripts/handoff_netlist.tcl``)
+     - LVS and power-aware checks
+   * - ``<level>.spef``
+     - the flow's extraction of the final database
      - chip timing with the parasitics of the block
-   * - SDC, func and shift
-     - ``constraints/tsi_top_func.sdc``, ``constraints/tsi_top_shift.sdc``
-     - ``constraints/tsi_slice_func.sdc``, ``constraints/tsi_slice_shift.sdc``
-     - the clocks, budgets and exceptions that the block was closed with
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the committed constraints of each mode, resolved on the final database (``scripts/handoff_sdc.tcl``)
+     - timing the block alone on its netlist and SPEF
+   * - ``scripts/memory_release.py``, ``scripts/check_no_256x128.py``
+     - copies of the project's scripts
+     - the memory release of the chip build, see Memory release
 
-The SDC files are sources and are handed off as they stand. ``make signoff`` builds the layout and then runs the sign-off command on both levels and the project's own checks of the layout (floorplan targets, scan shift through every chain of the routed netlists, the four-state reset simulation and flat timing), and fails unless every step passes and both levels end with SIGNOFF PASS.
+Both netlists contain the fill and tap cells, which have no timing view. The GDS holds the layout of every standard cell, but the SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_64x64``) are empty cells, because the kit has no layout for them. The Liberty views leave out the clock pins' driving cells, list VDD and VSS as plain input pins without timing rather than as ``pg_pin`` groups (as OpenROAD's ``write_timing_model`` writes them), and rest on typical-only SRAM views with a 10% derate, so timing through the SRAMs is an estimate. The top's ``clk`` pin carries clock-tree-path attributes at TT and FF (224 and 189 ps at most on the rising edge) that are smaller than the register arrival, while SS (704 ps) agrees with it. The insertion delays under Clocks should be used instead.
 
-The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view (``scripts/memory_release.py --kit KIT --out FOLDER`` writes the released platform to ``FOLDER/asap7``). The script deletes the ``fakeram_256x128`` views, so an instance of the withdrawn shape fails to map, and drops the placeholder power from the SRAM Liberty of the kit. ``scripts/check_no_256x128.py`` fails on any instance of the withdrawn shape in a netlist and can be run on the chip netlist. Timing through the SRAMs in the slice Liberty rests on typical-only SRAM views with a 10% derate and is an estimate.
+The flow extracts each level once with the kit's rules file, which holds a single process corner, so the one SPEF serves SS, TT and FF alike and the corners differ only in the Liberty read with it. Sign-off extracts again with the same rules.
+
+The committed constraints source the sign-off SDC library ``/opt/signoff/sdc.tcl``, which is not part of the hand-off. Its ``at_mean_arrival`` gives ``-clock CLOCK -reference_pin PIN`` for the register whose clock arrival is nearest the mean of its clock, so that port budgets count from the mean arrival, and once the tree is built it also makes every clock propagated. ``scripts/handoff_sdc.tcl`` reads each mode's constraints on the final database with its SPEF at SS, FF and TT in one session and writes a copy in which each call is replaced by the register it picked (``[list -clock clk -reference_pin [get_pins {...}]]``), ``set_propagated_clock [all_clocks]`` stands before the first delay, and the ``source`` line is gone. The copy's header names each reference register with the mean clock arrival at each corner and the register's distance from it, which is at most 2.9 ps in func and 12.6 ps in shift. Sign-off picks a register for each corner in a session of its own, so its reference may differ by that much. The copy is then read in plain OpenSTA with the hand-off netlist and SPEF, and any warning from the constraints fails the view, except STA-1062 on the top's ``axi_clk``. Read this way, the func constraints give the sign-off setup figures at SS (slice +56.7 ps, top -132.2 ps). To time a level alone, read the kit's cell Liberty of the corner, including ``asap7sc7p5t_INVBUF_RVT`` for the port driver ``BUFx4_ASAP7_75t_R``, the SRAM Liberty of the released kit and, for the top, the slice's Liberty of the same corner, then the netlist, the SPEF and the SDC.
+
+``scripts/check_handoff.py FOLDER`` holds the views to each other and fails, with a line for each check, when:
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Action
-   * - ``make platform``
-     - writes the released copy of the kit to ``build/platform/asap7``
-   * - ``make test-release``
-     - shows that an instance of ``fakeram_256x128`` fails to map against the released copy
-   * - ``make check-release``
-     - runs ``scripts/check_no_256x128.py`` on the synthesized and placed netlists of both levels
+   * - Check
+     - Fails when
+   * - views
+     - a view of a level is missing or empty
+   * - LEF and netlists
+     - the LEF's signal pins and the netlist's ports differ in name or direction, the netlist with supplies lacks a LEF supply pin, or the two netlists differ in instances or masters
+   * - Liberty
+     - a corner's cell is not named after the level, or its pins differ from the LEF's in name or direction, supplies included by name
+   * - SPEF
+     - its design is not the level, or its ports differ from the netlist's
+   * - SDC
+     - a mode's file still needs the sign-off SDC library, a ``get_ports`` pattern matches no netlist port, a ``get_pins`` name is not a pin of a netlist instance, or a clock is used but not created
+   * - GDS
+     - the stream has another top cell or more than one, its outline differs from the LEF size, a master of the netlist has no cell, or the klayout module is missing
+   * - manifest
+     - a file differs from its checksum, is listed but absent or present but not listed, or one of the two scripts or a level's GDS is not listed
+
+It reads the GDS with the klayout Python module, so ``make handoff`` runs it with ``$PYTHON_EXE`` where that is set. On the final databases of the run records named under Clocks, every check passes. ``make handoff-cases`` (``tests/cases/handoff/run.sh``) runs it on an unspoiled copy of the slice's views, which must pass, and on thirteen spoiled copies (a missing Liberty corner, a LEF pin removed, a port direction turned, a power netlist without supplies, a renamed Liberty pin, a SPEF of another design, unresolved constraints, a constraint on an unknown port, a reference pin that does not exist, a renamed top cell, no klayout module, a view changed after its checksum and the release script left out), each of which must fail for its own reason. Two more cases hand the build a spoiled copy of the slice's func constraints, one with a constraint on a port that the slice lacks and one without the sign-off SDC library, and the build must stop at the read-back and at the resolution.
+
+Memory release
+--------------
+
+The chip build must run the memory release script on its copy of the ASAP7 kit before it reads any macro view. ``python3 scripts/memory_release.py --kit KIT --out FOLDER`` copies the platform at ``KIT`` (by default ``$FLOW_HOME/platforms/asap7``) to ``FOLDER/asap7`` afresh and then:
+
+- deletes every file of the withdrawn ``fakeram_256x128``, which in the installed kit are its LEF, Liberty and Verilog views (the kit has no layout for its SRAMs), so an instance of the withdrawn shape fails to map;
+- drops the placeholder ``internal_power`` groups from the Liberty of ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeregfile_64x64`` and keeps their leakage, since the release's SRAM power is the budget in Specification, section Memories;
+- fails if the kit holds no view of the withdrawn shape, if a Liberty view has no power group to drop, or if any file of the copy still names the withdrawn shape;
+- writes ``FOLDER/asap7.sha256``, a digest of the whole copy.
+
+``make platform`` runs it into ``build/platform``, and ``make test-release`` then shows that a module instantiating ``fakeram_256x128`` fails to map against the copy. To check that no instance of the withdrawn shape remains, run ``python3 scripts/check_no_256x128.py NETLIST...`` on any Verilog netlist, the chip's included. It prints a PASS line with the macros it counted for a clean netlist, and a FAIL line with the count for a netlist that instantiates or names ``fakeram_256x128`` or that is missing or holds no module, and exits 1 if any netlist fails. ``make check-release`` runs it on the synthesized and placed netlists of both levels and ``make handoff`` on the four hand-off netlists, where it finds 16 ``fakeram_256x64`` and 2 ``fakeram7_256x32`` in the slice and 8 ``fakeregfile_64x64`` in the top.
 
 Flat timing
 -----------
@@ -128,11 +271,6 @@ Block sign-off times the top against the Liberty views of the slice, so a path t
 A session that stops, times out or gives no figures also fails the run. The report folder holds a report for each mode and corner with the failing endpoints, the worst path of each kind and the clock arrivals, and ``flat_timing.txt`` with the verdict. The six sessions run four at a time on one thread each and take about two and a half minutes.
 
 The port budgets of the top count from the mean clock arrival at the registers. In a flat run that mean includes the registers of the slices, so port paths move by the offset between slice and top clocks relative to block sign-off, which counts only the registers of the top. ``make flat-timing-cases`` runs the check on a missing and a partial slice SPEF, a wrong slice netlist and impossible clock uncertainty, and passes only if each of those runs fails.
-
-Scan test
----------
-
-``scan_en`` must be held at 0 in function mode and at 1 in shift, with both clocks at 10 ns and the divider bypassed. The block has nine chains. Chains 0 to 7 run on ``clk`` from ``scan_in[k]`` to ``scan_out[k]`` through the four slices and then the top, and chain 8 holds the ``axi_clk`` registers alone. The resets are synchronous, so the test controller needs no reset bypass.
 
 Connecting a grain
 ------------------

@@ -9,7 +9,7 @@ HANDOFF_DIR ?= $(TSI_ROOT)/build/handoff
 HANDOFF_LOGS ?= $(HANDOFF_DIR)_logs
 HANDOFF_LEVELS := tsi_slice tsi_top
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-export HANDOFF_DIR HANDOFF_LOGS
+HANDOFF_CONSTRAINTS ?= $(TSI_ROOT)/constraints
 
 ifeq ($(HANDOFF_LEVEL),)
 
@@ -17,7 +17,8 @@ ifeq ($(HANDOFF_LEVEL),)
 
 # each level in a make of its own, since the levels' settings share names
 handoff-views: platform
-	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/handoff.mk HANDOFF_LEVEL=$(level) views &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory -f $(TSI_ROOT)/flow/handoff.mk HANDOFF_LEVEL=$(level) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LOGS=$(HANDOFF_LOGS) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) views &&) true
 
 # the withdrawal script and the netlist check travel with the views
 $(HANDOFF_DIR)/scripts/%.py: $(TSI_ROOT)/scripts/%.py
@@ -33,8 +34,10 @@ $(HANDOFF_DIR)/manifest.sha256: handoff-views $(HANDOFF_SCRIPTS)
 	@echo "manifest $@: $$(wc -l < $@) files"
 
 # the check on spoiled copies of the slice's views, each of which must fail
-handoff-cases:
-	bash $(TSI_ROOT)/tests/cases/handoff/run.sh $(HANDOFF_DIR) $(TSI_ROOT)/build/handoff_cases
+HANDOFF_CASES ?= $(TSI_ROOT)/build/handoff_cases
+
+handoff-cases: $(HANDOFF_DIR)/manifest.sha256
+	PYTHON_EXE=$(HANDOFF_PYTHON) bash $(TSI_ROOT)/tests/cases/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_CASES)
 
 else
 
@@ -89,16 +92,16 @@ $(O)/$(L)_power.v: $(S)/final.odb $(TSI_ROOT)/scripts/handoff_netlist.tcl
 # the hand-off netlist and SPEF, where any warning fails the view; the top's axi_clk is generated on its own
 # port from clk, as the chip's divider is outside the block, so STA-1062 on that clock is expected
 HANDOFF_EXPECTED_WARNING := ^Warning 1062: generated clock axi_clk source pin axi_clk missing paths from master clock clk\.$$
-$(O)/$(L)_%.sdc: $(S)/final.odb $(S)/final.spef $(TSI_ROOT)/constraints/$(L)_%.sdc $(TSI_ROOT)/scripts/handoff_sdc.tcl \
+$(O)/$(L)_%.sdc: $(S)/final.odb $(S)/final.spef $(HANDOFF_CONSTRAINTS)/$(L)_%.sdc $(TSI_ROOT)/scripts/handoff_sdc.tcl \
   $(O)/$(L).v $(O)/$(L).spef
 	@mkdir -p $(O) $(HANDOFF_LOGS)
 	@echo "openroad handoff_sdc.tcl -> $(HANDOFF_LOGS)/$(L)_$*.log"
-	@HANDOFF_STEP=resolve HANDOFF_CONSTRAINTS=$(TSI_ROOT)/constraints/$(L)_$*.sdc HANDOFF_SDC=$@.new \
+	@HANDOFF_STEP=resolve HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS)/$(L)_$*.sdc HANDOFF_SDC=$@.new \
 	  openroad -no_init -threads $(NUM_CORES) -exit -log $(HANDOFF_LOGS)/$(L)_$*.log \
 	  $(TSI_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(L)_$*.out 2>&1 || \
 	  { tail -20 $(HANDOFF_LOGS)/$(L)_$*.out; rm -f $@.new; exit 1; }
 	@echo "sta handoff_sdc.tcl -> $(HANDOFF_LOGS)/$(L)_$*_read.log"
-	@HANDOFF_STEP=read HANDOFF_CONSTRAINTS=$(TSI_ROOT)/constraints/$(L)_$*.sdc HANDOFF_SDC=$@.new \
+	@HANDOFF_STEP=read HANDOFF_SDC=$@.new \
 	  HANDOFF_NETLIST=$(O)/$(L).v HANDOFF_SPEF=$(O)/$(L).spef \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit $(TSI_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(L)_$*_read.log 2>&1; \
 	  status=$$?; \

@@ -11,6 +11,7 @@ cd "$root"
 source "$root/scripts/steps.sh"
 
 step layout make NUM_CORES="$cores" layout
+step handoff make NUM_CORES="$cores" handoff
 step floorplan_slice env CHECK_ODB="$root/build/tsi_slice/final.odb" make NUM_CORES="$cores" slice-check
 step floorplan_top env CHECK_ODB="$root/build/tsi_top/final.odb" make NUM_CORES="$cores" top-check
 step scan_slice tests/scan/run.sh tsi_slice final
