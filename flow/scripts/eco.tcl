@@ -175,13 +175,17 @@ proc delay_early_port_registers {target repeater} {
   return $index
 }
 
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # a long wire that extraction finds over the slew limit, where the estimates that repair_design buffers
 # by had it within, gets a repeater halfway along
 proc repeat_long_wires {limit repeater} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set index 0
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * 1e12}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
@@ -189,15 +193,15 @@ proc repeat_long_wires {limit repeater} {
     if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} continue
     set driver [$db_net getFirstDriverInst]
     if {$driver eq "NULL"} continue
-    set x0 [[$driver getBBox] xCenter]
-    set y0 [[$driver getBBox] yCenter]
-    set load [sta::sta_to_db_inst [$pin instance]]
-    set x1 [[$load getBBox] xCenter]
-    set y1 [[$load getBBox] yCenter]
+    lassign [box_centre [$driver getBBox]] x0 y0
+    lassign [box_centre [[sta::sta_to_db_inst [$pin instance]] getBBox]] x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) < 20 * $dbu} continue
-    insert_buffer -buffer_cell $repeater -net [get_full_name $net] -load_pins [list $pin] \
+    if {[catch {insert_buffer -buffer_cell $repeater -net [get_full_name $net] -load_pins [list $pin] \
       -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-      -buffer_name wire_repeat_$::env(ECO_ROUND)_$index -net_name wire_repeat_$::env(ECO_ROUND)_${index}_net
+      -buffer_name wire_repeat_$::env(ECO_ROUND)_$index -net_name wire_repeat_$::env(ECO_ROUND)_${index}_net} message]} {
+      utl::warn FLW 85 "[get_full_name $pin]: no repeater ($message)"
+      continue
+    }
     utl::info FLW 87 [format "%s: slew %.1f ps at the end of a long wire, repeater added" [get_full_name $pin] $slew]
     incr index
   }
