@@ -251,7 +251,7 @@ Register access
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It accepts a read by raising ``s_axi_arready`` for one cycle. When the slave is idle and both a write (both valids) and a read are pending, the write is taken first. A new address is accepted only after the response of the last one has been taken. Ready is raised only in answer to a valid that is already high, one or more cycles later.
 
-A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. For a register of the top the response valid rises at the ``axi_clk`` edge 4 ``clk`` cycles after the edge that completes the address handshake. For a slice access it rises 10 ``clk`` cycles after that edge, unless a map access waits for a pending swap (see Maps and swap). A slice access is any access to a slice window that is answered OKAY, except a write to LAST_CONFLICT, which the top ignores. Registers are 32-bit words, and address bits 1 and 0 are not decoded, so an address that is not a multiple of 4 reaches the word that contains it. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set, except that every write to a counter clears it (see Registers). Writes to read-only fields are ignored.
+A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. For every access that the top answers itself, SLVERR included, the response valid rises at the ``axi_clk`` edge 4 ``clk`` cycles after the edge that completes the address handshake. For a slice access it rises 10 ``clk`` cycles after that edge (8 before the configuration stages of the top were added), unless a map access waits for a pending swap (see Maps and swap). A slice access is any access to a slice window that is answered OKAY, except a write to LAST_CONFLICT, which the top ignores and answers itself. An access cut off by a core reset is answered as given in Resets. Registers are 32-bit words, and address bits 1 and 0 are not decoded, so an address that is not a multiple of 4 reaches the word that contains it. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set, except that every write to a counter clears it (see Registers). Writes to read-only fields are ignored.
 
 Registers
 ---------

@@ -157,9 +157,11 @@ The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. Eve
 
 The register file decodes every address (Interface, section Registers), holds the control, status, interrupt, aligner and calendar registers, and reaches the slices over the configuration bus. Each slice has its own one-cycle ``cfg_req``. The write flag, the 10-bit word address and the write data are shared and held until the slice answers with a one-cycle ``cfg_done`` and its read data. One slice access is in flight at a time.
 
-The register file sits at the south end of the west strip, up to about 400 um from the slices. A single cycle over that distance does not fit the slice's port budgets (Timing budgets, Slice ports) at the slow corner, and the paths into slice 0 missed setup in the routed top (run record Rebuilt top through sign-off and flat timing). The slice and its budgets are frozen. The bus is therefore registered once more in each direction by a configuration stage (``tsi_config_stage``, ``u_config_stage0`` to ``u_config_stage3``) placed beside the west pins of its slice. A stage registers ``cfg_req`` and the returning ``cfg_done`` with the core reset. It takes the write flag, the address and the write data through a clock gate enabled by the incoming request and holds them until the next request to its slice, so the slice sees them held from its ``cfg_req`` to its ``cfg_done``. It takes the read data through a clock gate enabled by the slice's ``cfg_done``, so the data stays aligned with the registered done. The gates' test enable is ``scan_en``. Only the bits that the slice uses are staged, write data bits 25:16 and 9:0 and read data bits 31 and 25:0. The slice ignores the other write data bits and returns 0 in the other read data bits, so the stage drives them as 0. A stage holds 60 flops and two clock gates.
+The register file sits at the south end of the west strip, up to about 400 um from the slices. The bus is registered once more in each direction by a configuration stage (``tsi_config_stage``, ``u_config_stage0`` to ``u_config_stage3``) placed beside the west pins of its slice, so that every configuration path is one short hop with margin. The single-cycle bus without the stages met setup in the routed top, but with only 79.6 ps at SS on the request into slice 0 (run record Rebuilt top through sign-off and flat timing), which is thin for a path of up to 400 um. A stage registers ``cfg_req`` and the returning ``cfg_done`` with the core reset. It takes the write flag, the address and the write data through a clock gate enabled by the incoming request and holds them until the next request to its slice, so the slice sees them held from its ``cfg_req`` to its ``cfg_done``. It takes the read data through a clock gate enabled by the slice's ``cfg_done``, so the data is registered at the same edge as the done. The stage drives its read data only in the cycle in which its registered done is high, and 0 in every other cycle. The gates' test enable is ``scan_en``. Only the bits that the slice uses are staged, write data bits 25:16 and 9:0 and read data bits 31 and 25:0. The slice ignores the other write data bits and returns 0 in the other read data bits, so the stage drives them as 0. A stage holds 60 flops and two clock gates.
 
-The slice sees each request one cycle after the register file raises it, and the register file sees each answer one cycle after the slice gives it, so the stages add two ``clk`` cycles to every slice access. The register file waits for ``cfg_done`` from the stage of the selected slice and takes the read data with it. The response times at the AXI ports are given in Interface, section Register access. The core reset clears the registered request and done in the same cycle as the register file and the slices, so neither outlives a core reset.
+The slice sees each request one cycle after the register file raises it, and the register file sees each answer one cycle after the slice gives it, so the stages add two ``clk`` cycles to every slice access. The register file takes the done as the OR of the four stages' ``cfg_done`` and the read data as the OR of their read data, with no slice select. Only the selected slice is sent a request, so only its stage answers and the other three drive 0. ``slice_select`` is used on the request side alone. The response times at the AXI ports are given in Interface, section Register access. The core reset clears the registered request and done in the same cycle as the register file and the slices, so neither outlives a core reset.
+
+The read-back was built this way because of the setup misses of the routed top without the stages (run record Rebuilt top through sign-off and flat timing). They started at ``u_registers/slice_select[1]`` in the south-west corner and ended at ``u_registers/response_rdata`` (worst -70.8 ps at SS) and at the enable of the response clock gate (-25.2 ps). The AND-OR that selected the read data of a slice by ``slice_select`` had been placed beside the slice data, about 230 um north of the select registers, so the select and its result crossed the strip twice in one cycle. With the read data gated by each stage's own done, no select crosses the strip, and each read-back path crosses it once from a stage register to the register file. The top has not yet been routed with this read-back.
 
 Read pipeline
 -------------
@@ -451,7 +453,7 @@ The slice budgets are set so that each top path through a slice pin fits in one 
      -
      -
 
-Each row adds up to one cycle, for example 590 + 30 + 295 + 28 = 943 ps for the inputs. At the wire rate of the read cycle (180 ps for about 220 um), 400 um of rebuffered spine takes about 330 ps. The input budget then leaves about 260 ps for the clock-to-output of the launch register and the branching of each bit to four slices. On the west outputs the spine and a 25 ps register setup take about 355 ps of the 530 ps that the budget gives the top. The minimum input and output delays are 0. In shift mode every slice port has 30% of the period (3 ns). The configuration bus runs between a slice and its configuration stage beside the west pins (Register access), so its paths use only a small part of the top's share.
+Each row adds up to one cycle, for example 590 + 30 + 295 + 28 = 943 ps for the inputs. At the wire rate of the read cycle (180 ps for about 220 um), 400 um of rebuffered spine takes about 330 ps. The input budget then leaves about 260 ps for the clock-to-output of the launch register and the branching of each bit to four slices. On the west outputs the spine and a 25 ps register setup take about 355 ps of the 530 ps that the budget gives the top. The minimum input and output delays are 0. In shift mode every slice port has 30% of the period (3 ns). The configuration bus runs between a slice and its configuration stage beside the west pins (Register access), so its paths use only a small part of the top's share. The single-cycle bus from the register file also fitted these budgets in the routed top without the stages, but with little margin at slice 0.
 
 Power, IR drop and threshold voltage
 ------------------------------------
@@ -465,4 +467,4 @@ LVT is used for most cells, for the flops and for the clock tree. SLVT is allowe
 Test
 ----
 
-The block has full scan. The resets are synchronous, so no reset bypass is needed. Each slice has eight chains. Top chain k (0 to 7) runs from ``scan_in[k]`` through chain k of slices 0, 1, 2 and 3 and then through the ``clk`` registers of the top to ``scan_out[k]``. Chain 8 holds the ``axi_clk`` registers alone, so no chain changes clock. Shift runs at 100 MHz with both clocks at 10 ns, as given in Clocks and modes.
+The block has full scan. The resets are synchronous, so no reset bypass is needed. Each slice has eight chains. Top chain k (0 to 7) runs from ``scan_in[k]`` on the south edge north through its share of the top's ``clk`` registers, taken row by row up the west strip, then through chain k of slices 0, 1, 2 and 3 from north to south, and ends at ``scan_out[k]`` beside slice 3. No hop of a chain crosses the die, which a first order through the slices first did (400 um from the south pins to slice 0, against the 470 ps scan budget of function mode). Chain 8 holds the ``axi_clk`` registers alone, so no chain changes clock. Shift runs at 100 MHz with both clocks at 10 ns, as given in Clocks and modes.

@@ -69,6 +69,7 @@ module tsi_config_stage (
     read_value <= slice_rdata[25:0];
   end
 
-  assign cfg_rdata = {read_seen, 5'd0, read_value};
+  // driven only with done, so the register file can OR the four stages without a select
+  assign cfg_rdata = cfg_done ? {read_seen, 5'd0, read_value} : 32'd0;
 
 endmodule

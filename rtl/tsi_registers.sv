@@ -97,7 +97,7 @@ module tsi_registers #(
 
   // access sequence
   assign start = (state == IDLE) & request & front_alive;
-  assign slice_done = |(cfg_done & slice_select);
+  assign slice_done = |cfg_done;
   assign finish = ((state == EXECUTE) & ~hit_slice) | ((state == SLICE) & slice_done);
 
   // an access cut off by the AXI reset runs to its end and raises no acknowledge
@@ -207,12 +207,11 @@ module tsi_registers #(
   assign cfg_addr = window_word;
   assign cfg_wdata = access_wdata;
 
+  // only the selected slice is ever asked, so only its stage answers
   always_comb begin
     slice_rdata = 32'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (slice_select[s])
-        slice_rdata |= cfg_rdata[32*s +: 32];
-    end
+    for (int s = 0; s < 4; s++)
+      slice_rdata |= cfg_rdata[32*s +: 32];
   end
 
   // local read
