@@ -287,14 +287,23 @@ if {$setup < 0} {
 }
 repair_hold
 
-# cells with the master and place they had keep them; new and resized ones are legalised around them
+# cells with the master and place they had keep them; new and resized ones are legalised around them,
+# a site clear on each side, because a new cell against an old register left the register's D pin
+# without an access point (DRT-1231 on the rebuilt slice)
 set locked {}
+set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend placed $name
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
+}
+if {[llength $placed]} {
+  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

@@ -112,8 +112,9 @@ export ECO_WIRE_REPEATER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_SLEW = 80
 # port registers more than this many ps ahead of the mean at the slow corner get a repeater; sign-off allows 47
 export ECO_PORT_SKEW = 35
-# the slice routed its ECO rounds without touching the nets beside new cells
-export ECO_NEIGHBOURS = 0
+# a new cell can take the access points of a neighbour's pin (DRT-1231 on the rebuilt slice's first round),
+# so the nets beside new and moved cells are routed again too
+export ECO_NEIGHBOURS = 1
 
 # layout picture, pixels for each um
 export PICTURE_SCALE = 5
