@@ -311,6 +311,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# the access points saved before global routing belong to the old placement, and the router stopped on
+# a register pin that they left without one (DRT-1231), so they are found again
+pin_access
+
 set changed 0
 dict for {name signature} [net_signatures] {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
