@@ -307,6 +307,14 @@ foreach iterm $macro_pins {
   lappend macro_branches [lindex $nearest 0]
 }
 
+# a block's insertion delay at the fast corner, or at the slow one where it is given
+proc block_insertion {master corner} {
+  if {$corner eq "slow" && [info exists ::env(BLOCK_INSERTION_SLOW)] && $::env(BLOCK_INSERTION_SLOW) ne ""} {
+    return [dict get $::env(BLOCK_INSERTION_SLOW) $master]
+  }
+  return [dict get $::env(BLOCK_INSERTION_DELAY) $master]
+}
+
 # a hardened block's pin must lead the registers by the block's insertion delay, so it is fed from
 # the port by repeaters, and the earliest arrival that they give it may push the registers later
 set earliest 0
@@ -327,7 +335,7 @@ foreach iterm $macro_pins {
       }
     }
     dict set fastest $index [lindex $best 0]
-    set earliest [expr {max($earliest, [lindex $best 1] + [dict get $::env(BLOCK_INSERTION_DELAY) $master])}]
+    set earliest [expr {max($earliest, [lindex $best 1] + [block_insertion $master $corner])}]
   }
   incr index
 }
@@ -426,7 +434,7 @@ proc core_mean {corner} {
 proc block_offset {pin master} {
   set offsets {}
   foreach corner {slow fast} {
-    set insertion [dict get $::env([dict get {slow BLOCK_INSERTION_SLOW fast BLOCK_INSERTION_DELAY} $corner]) $master]
+    set insertion [block_insertion $master $corner]
     lappend offsets [expr {[clock_arrival $pin $corner] + $insertion - [core_mean $corner]}]
   }
   return [mean $offsets]
@@ -444,7 +452,7 @@ foreach iterm $macro_pins {
         0 $repeaters $repeaters]
     } else {
       dict set chains macro_$index [list $iterm $clock_net [list clock_arrival [pin_name $iterm]] \
-        [expr {$arrival - [dict get $::env(BLOCK_INSERTION_DELAY) $master]}] $repeaters $repeaters]
+        [expr {$arrival - [block_insertion $master $corner]}] $repeaters $repeaters]
     }
   }
   incr index

@@ -1,5 +1,6 @@
 # without boxes in um, the zones are the full-height strips between macro columns, west to east; a box
-# given as "west_of INSTANCE WIDTH" is a strip of that width along the instance's west edge, outside its halo
+# given as "west_of INSTANCE WIDTH GAP" is a strip of that width along the instance's west edge, GAP um
+# outside its halo, so that the wires to the instance's pins keep the edge itself free
 proc zone_boxes {given} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -10,7 +11,7 @@ proc zone_boxes {given} {
         if {$inst eq "NULL"} {
           utl::error FLW 43 "no instance [lindex $box 1] for a zone"
         }
-        set edge [expr {[[$inst getBBox] xMin] - round($::env(MACRO_HALO) * $unit)}]
+        set edge [expr {[[$inst getBBox] xMin] - round(($::env(MACRO_HALO) + [lindex $box 3]) * $unit)}]
         list [expr {$edge - round([lindex $box 2] * $unit)}] [[$inst getBBox] yMin] $edge [[$inst getBBox] yMax]
       } else {
         lmap value $box {expr {round($value * $unit)}}

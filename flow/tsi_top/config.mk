@@ -59,13 +59,15 @@ export PDN_MESH_PITCH = 21.6
 export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_BLOCK_MASTER = tsi_slice
 
-# placement, with the register file and the AXI slave held at the south end of the strip (box in um), and
+# placement, with the register file, the AXI slave and the calendar held at the south end of the strip
+# beside their pins (box in um), and
 # each configuration stage in a strip along its slice's west edge
 export PLACE_DENSITY = 0.60
 # the strip and channels carry no routing pressure; in routability mode the cells spread and took 1,400 more buffers
 export GPL_ROUTABILITY_DRIVEN = 0
-export ZONE_CELLS = {u_registers* u_axi*} {u_config_stage0*} {u_config_stage1*} {u_config_stage2*} {u_config_stage3*}
-export ZONE_BOXES = {0 2.16 60 14.5} {west_of u_slice0 8} {west_of u_slice1 8} {west_of u_slice2 8} {west_of u_slice3 8}
+export ZONE_CELLS = {u_registers* u_axi* u_calendar*} {u_config_stage0*} {u_config_stage1*} {u_config_stage2*} {u_config_stage3*}
+# with the stages against the slice edge, the first routed top kept four shorts at a slice pin beside a strap end
+export ZONE_BOXES = {0 2.16 60 14.5} {west_of u_slice0 10 4} {west_of u_slice1 10 4} {west_of u_slice2 10 4} {west_of u_slice3 10 4}
 export SETUP_SLACK_MARGIN = 0
 # long wires in the strip are repeated before extraction finds their slew
 export MAX_WIRE_LENGTH = 100
@@ -75,9 +77,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export M6_ADJUSTMENT = 0.25
 
-# clock tree: a tree for each zone and one for the clock gates, padded to the slowest at the fast
-# corner, where hold binds; the SRAM clock pins lead the registers that drive them by 60 ps
-export CLOCK_BALANCE_CORNER = fast
+# clock tree: a tree for each zone and one for the clock gates, padded to the slowest at the slow corner,
+# since branches of 15 and 23 pad buffers balanced at the fast corner lay 74 ps apart at the slow one, where
+# setup binds, and the delay cells repair hold at the fast one; the SRAM clock pins lead the registers that
+# drive them by 60 ps
+export CLOCK_BALANCE_CORNER = slow
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable
@@ -114,9 +118,9 @@ export HOLD_BUFFER_PERCENT = 40
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
 # ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
-# one round at the top: a second round repaired hold at 607 endpoints, and its incremental global
-# route had not ended after 20 minutes
-export ECO_ROUNDS = 1
+# a round that improves nothing ends the stage; the first routed top needed one round before delay cells
+# took the hold repair, and its second round, of 2,533 hold buffers, had not routed in 20 minutes
+export ECO_ROUNDS = 2
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320
