@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
+read_libraries
 read_db $::env(LEVEL_DIR)/2_1_scan.odb
 
 set block [ord::get_db_block]
@@ -96,5 +97,12 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# a tie cell for each load: one cell tying the stages' unused write-data bits ran to every slice, up to
+# 400 um, with 600 ps of slew at the far pins
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($setting) cell port
+  repair_tie_fanout -separation 0 [get_lib_pins */$cell/$port]
+}
 
 save_stage 2_floorplan

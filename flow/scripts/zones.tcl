@@ -47,6 +47,15 @@ proc zone_spans {} {
   return $spans
 }
 
+proc held_master {name} {
+  foreach pattern $::env(ZONE_MASTERS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # registers that the data flow ties to a zone are moved into it, legalized and held while the rest is placed around them
 proc hold_in_zones {patterns given} {
   set block [ord::get_db_block]
@@ -64,7 +73,7 @@ proc hold_in_zones {patterns given} {
     set held 0
     set moved 0
     foreach inst [$block getInsts] {
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {![held_master [[$inst getMaster] getName]]} continue
       set name [$inst getName]
       foreach pattern $zone_patterns {
         if {![string match $pattern $name]} continue

@@ -52,6 +52,7 @@ export SCAN_BLOCK_MASTER =
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export ZONE_BOXES =
+export ZONE_MASTERS = SDFH*
 export ZONE_CELLS = \
   {u_input/write_* u_input/position_1* u_input/page_1* u_input/run_1* u_input/swap_1* u_input/config_* u_input/entry_* u_input/reset_n* u_config* u_conflict*} \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \

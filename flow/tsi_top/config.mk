@@ -65,6 +65,8 @@ export SCAN_BLOCK_MASTER = tsi_slice
 export PLACE_DENSITY = 0.60
 # the strip and channels carry no routing pressure; in routability mode the cells spread and took 1,400 more buffers
 export GPL_ROUTABILITY_DRIVEN = 0
+# clock gates go with their registers, since a stage's gate left outside its zone drove 135 ps of clock slew
+export ZONE_MASTERS = SDFH* ICG*
 export ZONE_CELLS = {u_registers* u_axi* u_calendar*} {u_config_stage0*} {u_config_stage1*} {u_config_stage2*} {u_config_stage3*}
 # with the stages against the slice edge, the first routed top kept four shorts at a slice pin beside a strap end
 export ZONE_BOXES = {0 2.16 60 14.5} {west_of u_slice0 10 4} {west_of u_slice1 10 4} {west_of u_slice2 10 4} {west_of u_slice3 10 4}
