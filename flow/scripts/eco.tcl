@@ -208,6 +208,28 @@ proc repeat_long_wires {limit repeater} {
   return $index
 }
 
+# a register fed straight from a cell on a port net misses hold with nothing that the repair may change,
+# since that cell stays; each such register gets a delay cell in front of it, and the repair then works
+# on the net between the two
+proc delay_port_fed_registers {cell} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstDriverInst]
+    if {$driver eq "NULL" || ![$driver isDoNotTouch] || [$db_net isDoNotTouch]} continue
+    lassign [box_centre [[sta::sta_to_db_inst [$pin instance]] getBBox]] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_hold_$::env(ECO_ROUND)_$count -net_name port_hold_$::env(ECO_ROUND)_${count}_net
+    incr count
+  }
+  return $count
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -285,6 +307,10 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_S
 if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
+set cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $cells
+utl::info FLW 84 "round $round: [delay_port_fed_registers [lindex $::env(HOLD_CELLS) end]] registers fed from port cells given a delay cell"
+set_dont_use $cells
 repair_hold
 
 # cells with the master and place they had keep them; new and resized ones are legalised around them,
