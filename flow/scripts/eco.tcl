@@ -299,6 +299,14 @@ set cells_before [cell_signatures]
 set nets_before [net_signatures]
 global_route -start_incremental
 utl::info FLW 95 "round $round: [drive_gated_clocks $::env(ECO_CLOCK_GATE_SLEW) $::env(CLOCK_REPEATER)] clock gates given a repeater or repeaters sized"
+
+# the timer is brought up to date with the new clock repeaters before any repair, since the top's hold
+# repair crashed (signal 11 in its worst-slack search) on the clock network as it stood before them
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 if {$round == 0 && $::env(ECO_PORT_SKEW) ne ""} {
   utl::info FLW 99 "[delay_early_port_registers $::env(ECO_PORT_SKEW) $::env(CLOCK_CHAIN_BUFFER)] port register branches delayed"
 }

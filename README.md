@@ -10,7 +10,7 @@ The pictures are drawn by flow/scripts/picture.py from the final databases (`mak
 
 ## RTL freeze
 
-The RTL is frozen at commit fc84c7d, the last change to rtl/. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit fc84c7d. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. The slice's RTL has not changed since. The top's RTL changed once after the freeze, for a reason from the sign-off setup report: a register stage on the configuration bus beside each slice, and a read-back that no longer routes the slice select across the strip (commits 25255cc and 58edf37, rows DR-15 and DR-16 of the review table, which record the independent review of the change).
 
 ## Targets and results
 
@@ -56,6 +56,7 @@ The tools are the installed `signoff` command (the project's sign-off, which the
 | `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, four-state reset simulation, slice flow through global placement with the floorplan checks, early sign-off of both levels |
 | `make layout` | both levels to GDS with their abstracts (`make slice-final`, then `make top-final`) |
 | `make signoff` | the layout, then `signoff run` on both levels and the project's own checks of the layout: floorplan targets, scan shift through every chain, the four-state reset simulation and flat timing; it fails unless every step passes and both levels end SIGNOFF PASS |
+| `make handoff` | the hand-off views of both levels from their final databases into build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, resolved SDC of each mode, the withdrawal script) with a checksum manifest, held to each other by scripts/check_handoff.py (`make handoff-cases` shows the check failing on spoiled views) |
 | `make flat-timing` | flat timing of the routed hierarchy in both modes at SS, FF and TT (`make flat-timing-cases` shows it failing on bad inputs) |
 | `make platform` | the memory release: a run-time copy of the ASAP7 platform under build/platform without the 256x128 views and without the placeholder SRAM power |
 | `make slice`, `make top` | each level through placement, with its abstract and checks |
