@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, and DR-11 to DR-13 in a second review of the design. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,63 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - A three-stage core reset pipeline. The AXI side takes its first stage and drops its ready outputs before the core enters reset two stages later, and the delay is counted in the minimum reset length.
      - testbench runs reset_alone and reset_together
      - covered, passes
+   * - DR-14
+     - Every top chain entered on the south edge and went straight to slice 0, about 400 um north. The routed top missed setup at SS by 132 ps from ``scan_in[0]`` to ``u_slice0/scan_in[0]`` against the 470 ps scan budget of function mode.
+     - serious
+     - Chain k climbs from its south pin through its share of the top's ``clk`` registers, row by row up the west strip, then runs through slices 0 to 3 from north to south and ends beside the south pins, so no hop crosses the die.
+     - scan shift simulation of every chain on the routed netlists (tests/scan/run.sh), and the top's setup at SS
+     - passes: the top's setup at SS passes at sign-off, and the scan shift simulation passes all nine chains (run record Closure pass: both levels rebuilt); the equivalence checks see slice 0's scan inputs driven differently from the RTL (signoff/pending)
+   * - DR-15
+     - The routed top missed setup at SS by 70.8 ps at ``u_registers/response_rdata`` and by 25.2 ps at the response gate's enable, from ``slice_select[1]`` in the south-west corner. The AND-OR that selects a slice's read data was placed about 230 um north, beside the data, so the select crossed the strip and the result came back in one cycle. The configuration bus itself met timing, with 79.6 ps at slice 0's request as its thinnest margin.
+     - serious
+     - A register stage for request and read-back beside each slice's west pins (``tsi_config_stage``), and the read data returned as an OR of the stages' outputs, each gated by its own done, so no select crosses the strip. Slice accesses take 2 more ``clk`` cycles (10 instead of 8 from the address handshake to the response).
+     - testbench (13 of 13 items), mutants and coverage at sign-off; an independent review of the change, which found the select path from the sign-off report; the top's setup at SS
+     - passes: bench, mutants and coverage pass, and the top's setup at SS passes at sign-off
+   * - DR-16
+     - The first text for the stage blamed the configuration bus for the setup misses, against the slice's port budgets that the specification derives, and its response times left the accesses that the top answers with SLVERR unclassified.
+     - minor
+     - The specification gives the measured cause, and the interface gives 4 cycles for every access that the top answers itself, SLVERR included, and 10 for a slice access.
+     - the independent review of the change, and the response times measured in a short simulation of the RTL (the testbench does not check them)
+     - corrected in the documents
+   * - DR-17
+     - The routed top missed hold by 39.4 ps at FF and 45.6 ps at SS inside the register file, from ``access_address`` to ``hit_map`` and ``slice_select``. Its ``axi_clk`` registers sat 23.9 ps (SS) and 18.7 ps (FF) after the register file's ``clk`` registers, on top of the 38 ps of inter-clock hold uncertainty, and the ECO's clock-gate repeaters were timed without their wires.
+     - serious
+     - The ``axi_clk`` branch is padded to the mean of the register file's ``clk`` registers rather than to the tree's arrival, hold is repaired with the kit's delay cells, and the ECO times every changed net on estimates where its extracted parasitics are gone.
+     - the clock report of the final top (axi_clk against the register file), and hold at FF and SS at sign-off
+     - passes: axi_clk sits 15.0 ps (SS) and 6.7 ps (FF) after the register file's clk registers, and the top's hold passes at sign-off in both modes
+   * - DR-18
+     - The routed top had 4,302 hold buffers against 6,687 placed cells. About 3,935 of them sat on the ingress paths (1,891 ahead of the aligners' input registers and about 2,044 ahead of the input port buffers), 445 ahead of the register file and about 370 in the top's glue logic. An ingress input has no minimum delay from the mean register arrival, and with 5% early and late derates on an insertion delay of about 410 ps at FF each ingress register needed about 50 ps of hold, or four to eight BUFx2 cells of 11 ps.
+     - moderate
+     - Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, 28.6 ps at FF for HB4xp67 against 11 ps for BUFx2, at 1.4 times its area), which the platform's dont-use list takes out with the other weak cells and the flow releases for hold repair only. The insertion delay that sets the need stays, since the slice pins must lead the top's registers by the slice's own insertion delay.
+     - count of hold buffers on the final top
+     - improved: 1,759 delay cells on the final top against 4,302 buffers, and hold passes; the cause stays
+   * - DR-19
+     - The top's ECO stage ran one round: a second round repaired hold at 607 endpoints with 2,533 buffers, and its incremental global route had not ended after 20 minutes. On the rebuilt slice the router then stopped on register pins without an access point (DRT-1231).
+     - moderate
+     - A round that improves none of setup, hold and the electrical count ends the stage, nets changed by the repair are timed on estimates, long wires that extraction finds over the slew limit get a repeater halfway, new cells are legalised a site clear of their neighbours, the nets beside them are routed again, and access points are found again after the repair's placement.
+     - the ECO stage of the final slice and top (logs/8_eco_*.log)
+     - passes at the top (clean after one round); the slice ends its three rounds 2.7 ps short in setup and hold (signoff/pending)
+   * - DR-20
+     - In the slice, 17 of 848 port registers sat 47.28 ps from the mean at SS against 47.15 ps, because the input strip was clocked 25 ps early for its hold. One register D pin (``u_config.cfg_rdata[17]``) saw 397 ps of slew at the end of a 130 um wire from a 16x buffer that the estimates had within the limit.
+     - moderate
+     - The input strip is clocked at the mean and its hold is met with delay cells, the ECO delays port registers more than 35 ps ahead of the mean, and wires are repeated beyond 100 um from placement on.
+     - port skew and slew at the slice's sign-off
+     - slew and port skew pass at the slice's sign-off; setup misses by 2.66 ps at one endpoint and hold by 4.3 ps at 59 input registers (signoff/pending)
+   * - DR-21
+     - Flat timing put the slices' mean register arrival 56.0 to 12.5 ps before the top's at SS (limit 30 ps) while FF was within 30 ps. The slice pins were fed through BUFx12 repeaters over up to 400 um, whose delay grows less from FF to SS than the top's padding of BUFx4 cells and the slices' own trees.
+     - serious
+     - The slice pins are fed through chains of the same BUFx4 cells that pad the top's branches, each chain is fitted to the mean of its offsets at SS and FF, and the top's branches are balanced at SS, where setup binds.
+     - flat timing of the final levels in both modes at SS, FF and TT (make flat-timing)
+     - open: slices 0, 2 and 3 within 16 ps at SS, TT and FF; slice 1 41 to 49 ps late at all three, from its routed chain (flat timing fails)
+   * - DR-22
+     - ``make signoff`` had never run from a clean checkout, so the sign-off figures came from steps run one at a time.
+     - moderate
+     - The target rebuilds both levels and runs every step, the hand-off views and their check included.
+     - make signoff from a clean checkout
+     - open: not run; the levels were rebuilt and signed off step by step
+   * - DR-23
+     - The specification's cell counts still came from the trial placement.
+     - minor
+     - The counts are replaced by the final routed figures, with the run named.
+     - specification, section on size
+     - corrected

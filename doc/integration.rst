@@ -169,7 +169,7 @@ Each slice has eight chains, ``scan_in[k]`` to ``scan_out[k]`` on its west edge.
      - ``clk``
      - 359
 
-On the routed top of run record Rebuilt top through sign-off and flat timing, the 1,385 own ``clk`` registers gave 173 or 174 to each chain and top chains of 1,605 to 1,610 registers. The configuration stages added to the top since then bring 240 more registers, so the lengths of a new build are read from its floorplan check, which prints every chain (``INFO chain k: N flops, B blocks``) and which the scan shift simulation (``tests/scan/run.sh``) takes as its expected lengths.
+On the routed top of run record Closure pass: both levels rebuilt, the 1,625 own ``clk`` registers give 204 to chain 0 and 203 to chains 1 to 7, so top chains 0 to 6 hold 1,635 or 1,636 registers and chain 7 holds 1,639 (each slice chain holds 358 registers, and 359 for chain 7). Chain 8 holds the 98 ``axi_clk`` registers. The lengths of any build are read from its floorplan check, which prints every chain (``INFO chain k: N flops, B blocks``) and which the scan shift simulation (``tests/scan/run.sh``) takes as its expected lengths.
 
 Chains are stitched from each register's QN output to the next scan input, so a chain with an odd number of registers delivers its bits inverted. The shift ports have 30% of the 10 ns period at the block. ``scan_en`` is held constant by case analysis in each mode, so its change between shift and capture is not timed and it must settle for a whole shift cycle before the capture edge.
 

@@ -76,3 +76,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - pass
      - 1,346.3
      - signoff-top-rebuilt.rst
+   * - closure pass, slice
+     - slice
+     - sign-off, recorded
+     - -2.7
+     - -0.003
+     - -4.3
+     - 0
+     - pass
+     - 2,425.2
+     - closure-rebuild.rst
+   * - closure pass, top
+     - top
+     - sign-off; flat timing
+     - +21.8 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - @@TOPDRC@@
+     - @@TOPAREA@@
+     - closure-rebuild.rst

@@ -1,21 +1,21 @@
 name,figure,value
-tsi_slice,bench_cycles,39077
+tsi_slice,bench_cycles,43981
 tsi_slice,bench_port_gbps,135.74
 tsi_slice,bench_read_latency_cycles,7
-tsi_slice,bench_workload_from_ns,33942.3
-tsi_slice,bench_workload_to_ns,35873.6
-tsi_slice,cell_area_um2,2219.63
+tsi_slice,bench_workload_from_ns,38544.2
+tsi_slice,bench_workload_to_ns,40475.4
+tsi_slice,cell_area_um2,2425.16
 tsi_slice,core_area_um2,24869.2
 tsi_slice,die_area_um2,26144.5
 tsi_slice,excepted_endpoints,0
 tsi_slice,exceptions,2
-tsi_slice,hold_slack_ns,0.002721
+tsi_slice,hold_slack_ns,-0.004276
 tsi_slice,period_ns,0.943
-tsi_slice,power_mw,41.0414
-tsi_slice,setup_slack_ns,0.056717
+tsi_slice,power_mw,41.4166
+tsi_slice,setup_slack_ns,-0.00266
 tsi_slice,synth_cells,11718
 tsi_slice,timed_endpoints,15054
-tsi_slice,wire_length_um,344745
+tsi_slice,wire_length_um,353878
 tsi_top,bench_cycles,39077
 tsi_top,bench_port_gbps,135.74
 tsi_top,bench_read_latency_cycles,7

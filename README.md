@@ -14,38 +14,41 @@ The RTL was frozen at commit fc84c7d. The slice outline follows from that netlis
 
 ## Targets and results
 
-Figures come from the layout runs of this session's flow, main as of the commit that adds runs/signoff-top-rebuilt.rst: the slice from its recorded whole sign-off (run record "Rebuilt slice through sign-off", runs/signoff.csv), the top from its whole sign-off and the flat timing of both builds (run record "Rebuilt top through sign-off and flat timing"), and testbench figures from the sign-off bench check. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
+Figures come from the closure rebuild of both levels (run record "Closure pass: both levels rebuilt", runs/closure-rebuild.rst) at commit @@COMMIT@@: sign-off figures from the whole sign-off run of each level (runs/signoff.csv), flow figures from the final databases' clock reports and ECO logs, and testbench figures from the sign-off bench check. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps | slice +56.7 ps; top -132 ps (17 endpoints: scan inputs and configuration bus into slice 0); flat -140.5 ps | sign-off slack; make flat-timing |
-| hold | no miss | slice +2.7 ps; top -45.6 ps at SS, -39.4 ps at FF (register file, 92 endpoints at FF) | sign-off slack |
-| slice and top registers | within 30 ps | FF: -10.8 to +22.9 ps; SS: -56.0 to -12.5 ps (miss) | make flat-timing |
+| core clock, setup | 943 ps | slice -2.66 ps at one endpoint (miss); top passes (+21.8 ps in the flow); flat -2.7 ps, the slice's own path | sign-off slack; make flat-timing |
+| hold | no miss | slice -4.3 ps at FF at 59 input registers (miss); top passes (+8.2 ps in the flow); flat -9.7 ps at FF at slice 1's inputs | sign-off slack; make flat-timing |
+| slice and top registers | within 30 ps | slices 0, 2 and 3 within 16 ps at SS, TT and FF; slice 1 +48.5 ps (SS), +41.1 ps (FF) (miss) | make flat-timing |
+| axi_clk against clk at the register file | | 15.0 ps (SS), 6.7 ps (FF) | clock report of the final top |
 | port throughput | 136 Gb/s a port | 135.74 Gb/s | testbench run workload |
 | egress read latency | 8 cycles or fewer | 7 cycles | testbench run workload |
-| macros | 80, no 256x128 | 64 x 256x64, 8 x 256x32, 8 x 64x64 two-port, no 256x128 | scripts/check_floorplan.tcl, scripts/check_no_256x128.py |
-| slice utilization | 56% | 55.99% at the floorplan, 57.4% routed | floorplan check, sign-off placement |
-| slice outline | fixed at RTL freeze | 295.2 x 88.56 um | specification, Floorplan |
-| top outline | about 1.2:1, taller than wide | 335.0 x 405.0 um (1.209) | floorplan check |
+| configuration access | | 10 clk cycles for a slice access, 4 for the top's own registers | interface, register access |
+| macros | 80, no 256x128 | 64 x 256x64, 8 x 256x32, 8 x 64x64 two-port, no 256x128 | floorplan check, scripts/check_no_256x128.py |
+| slice utilization | 56% | 55.99% at the floorplan | floorplan check |
+| slice outline | fixed at RTL freeze, 26,150 um2 at most | 295.2 x 88.56 um, 26,145 um2 | specification, Floorplan; sign-off |
+| top outline | about 1.2:1, 136,500 um2 at most | 335.0 x 405.0 um (1.209) | floorplan check |
 | channels between slices | 12 um or less | 10.8 um | floorplan check |
 | SLVT share | 25% or less | 0% | floorplan check |
-| static IR drop | 0.7% slice, 2.3% top | slice 0.51% on each rail; top 2.12% VDD, 2.27% VSS | sign-off ir |
-| power | | slice 41.0 mW (28.3 mW of it the SRAMs' budget); top 186.5 mW with the four slices | sign-off power |
-| DRC, LVS, routing | clean | pass at both levels | sign-off drc, lvs, routing |
-| slew | 320 ps | slice 1 pin at 397 ps; top 29 pins, worst 338 ps | sign-off electrical |
-| clock slew, port skew | 60 ps at TT, 5% of the period | top passes; slice port skew 47.28 ps against 47.15 ps | sign-off clocks |
-| cells, slice | 44,000 limit (22,000 planned) | 11,718 synthesized, 15,164 routed | sign-off size and placement |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, slice 29 and 20 | sign-off mutants |
+| static IR drop | 0.7% slice, 2.3% top | both pass at sign-off | sign-off ir |
+| power | | slice 41.4 mW; top @@TOPPOWER@@ | sign-off power |
+| DRC, LVS, routing | clean | slice passes; top @@TOPDRC@@ | sign-off drc, lvs, routing |
+| slew | 320 ps | both pass | sign-off electrical |
+| clock slew, port skew | 60 ps at TT, 5% of the period | both pass | sign-off clocks |
+| cells | 44,000 a slice, 28,000 top | slice 16,208 routed (11,718 synthesized); top 13,194 of its own | final databases |
+| hold cells, top | | 1,759 delay cells (4,302 buffers before) | final database |
+| mutants caught | 26 of 30, 14 of 20 control | pass at both levels | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | sign-off coverage, in CI |
-| scan | full scan, 8 chains a slice, 9 at the top | every chain of both levels shifts end to end on the routed netlists (slice 358 and 359 flops, top 1,605 to 1,610 through the slices and 98 on axi_clk) | tests/scan/run.sh |
+| scan | full scan, 8 chains a slice, 9 at the top | every chain of both levels shifts end to end on the final netlists (slice 358 and 359 flops, top 1,635 to 1,639 through the slices and 98 on axi_clk) | tests/scan/run.sh |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the reference model and self-checking testbench (all nine runs pass, both levels' mutant and coverage bars pass), the RTL of both levels (frozen), the memory release and its test, the constraints of both levels in both modes, scan with a shift simulation through every chain, the four-state reset simulation, and the layout of both levels to GDS with their abstracts (`make layout`), an ECO stage on the routed database, flat timing across the hierarchy and `make signoff`.
+Closed: the specification, interface and review table (doc/), the reference model and self-checking testbench, the RTL of both levels, the memory release and its test, the constraints of both levels in both modes, scan with a shift simulation through every chain, the four-state reset simulation, the layout of both levels to GDS with their abstracts, the ECO stage, flat timing across the hierarchy, the hand-off views with their check (`make handoff`), the memory release note and the integration notes.
 
-Not signed off. The slice's whole sign-off ends SIGNOFF OPEN (26 checks passed) with two misses in signoff/pending: one pin's slew after the ECO and a port skew 0.13 ps over its limit at SS. The top's whole sign-off ends SIGNOFF FAIL (26 checks passed, drc, lvs, ir and clocks among them) on setup into slice 0 (scan inputs from the south edge, about 400 um, against the 470 ps budget), hold inside the register file and 29 slew pins after its single ECO round; each stands in signoff/pending with its figure, and the level check is open because the slice is. Flat timing fails on the same paths and on the slice clock offsets at SS, since the top's tree is balanced to the slices at FF only.
+Not signed off. The slice's whole sign-off ends with two small timing misses in signoff/pending: setup 2.66 ps short at one endpoint and hold 4.3 ps short at FF at 59 input registers fed from the write-bus ports. The top passes setup, hold, slew, clocks, IR drop, bench, mutants and coverage, and misses the equivalence of slice 0's scan inputs (the chains now reach them through the top's registers), an undiagnosed difference of 32 registers from the RTL in the formal comparison, and the slice abstract it was routed with, which was rewritten during its ECO stage (signoff/pending). Flat timing fails on slice 1's clock, 41 to 49 ps late at every corner, and on the hold of its inputs at FF.
 
-Open: a top ECO of more than one round (its second round did not finish in time), a top clock tree whose padding tracks the slices' trees across corners and the scan entry into slice 0. The floorplan check and the scan shift simulation pass on the routed databases of both levels.
+Open: a fit of the slice pins' clock chains on extracted parasitics, a route of the top against the final slice abstract, a fourth ECO round of the slice, `make signoff` from a clean checkout (not run), and release 1.0, which waits for both levels to close.
 
 ## Use
 
