@@ -88,11 +88,11 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - closure-rebuild.rst
    * - closure pass, top
      - top
-     - sign-off; flat timing
-     - +21.8 (flow)
+     - sign-off, recorded; flat timing
+     - +21.8
      - 0
-     - +8.2 (flow)
+     - +5.2
      - 0
-     - @@TOPDRC@@
-     - @@TOPAREA@@
+     - pass
+     - 2,113.5
      - closure-rebuild.rst

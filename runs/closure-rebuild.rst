@@ -162,3 +162,25 @@ Cause: the slice pins were fed through BUFx12 repeaters over up to 400 um, whose
      - +3.8 to +41.1 ps
 
 Slices 0, 2 and 3 now sit within 16 ps of the top at every corner. Slice 1 is 41 to 49 ps late at all three corners: its chain of six BUFx4 cells met its target at the clock tree on placement estimates (0.7 ps from it, FLW-0064 above), and the routed wires of its 50 um stages came out slower than estimated. The corner tracking works, since the offset is nearly the same at SS, TT and FF, and what is left is a fit on extracted parasitics, which the ECO stage does not yet make. All 11 hold misses of function mode at FF end at slice 1's input registers, whose clock arrives late (flat_func_FF.rpt).
+
+Sign-off and hand-off
+---------------------
+
+``signoff run signoff/tsi_slice.toml -j 6 --record`` ran whole twice, the second time after the pending list dropped the slice's slew and port-skew rows, which the first run reported as passing. The second run ends SIGNOFF OPEN with 27 checks passed (drc, lvs, ir, power 41.4 mW, clocks, electrical, gatesim, mutants and coverage among them) and slack open:
+
+::
+
+   fail setup/func/SS: -0.00266 ns (at least 0), u_input/config_address_1[1]$_DFF_P_/QN to u_grain/config_read_data[0]$_DFF_P_/D; 1 of 7230 endpoints miss
+   fail hold/func/FF: -0.004276 ns (at least 0), wbus_data[358] to u_input/write_word_3[358]$_DFF_P_/D; 59 of 7230 endpoints miss
+
+``signoff run signoff/tsi_top.toml -j 8 --record`` ran whole once, with the pending list of the run before; it passes setup, hold, slew, clocks, ir, power, lvs, routing, bench, gatesim, mutants and coverage, and fails:
+
+::
+
+   fail equiv macros: 8 of 3488 macro inputs differ from the synthesised netlist: u_slice0/scan_in[0] ... (compared with scan_en = 0)
+   fail rtl registers: 32 of 1693 registers' next states differ from the RTL: u_registers.losses[1][0] ...
+   fail macros lef/tsi_slice: 8 differences from the LEF that the layout was made with: the obstructions on LVTN, LVTP, M1, M2, M3 and 3 more
+
+The first is the new chain order, which the RTL's connection of slice 0's scan inputs to the scan_in ports does not show. The second was not diagnosed: the synthesized and final netlists agree on every register (equiv), and the bench passes on the RTL and on the final netlist (gatesim). The third comes from starting the top before the slice's abstract was rewritten: the top was placed and routed against the previous slice abstract, and the rewritten one differs in its obstructions. Each stands in signoff/pending. The verdict is SIGNOFF FAIL with 23 checks passed. Besides the three above, slack and electrical fail only on the pending rows of the first pass (setup, hold and slew now pass, and the list has since dropped those rows), and levels fails because the slice's own run is open. drc passed on 279 of the 1,394 windows in 34 minutes, and the goals pass (die area 135,680 um2 against 136,500). Figures: setup +21.8 ps, hold +5.2 ps, power 26.6 mW as reported (the run before reported 186.5 mW with the slices; the difference was not examined), 349,570 um of wire.
+
+The floorplan checks pass on both final databases. ``make handoff`` built every view of both levels from the final databases and its check passed on all of them, including the manifest and the absence of 256x128 instances. ``make signoff`` was not run from a clean checkout; its steps were run one at a time as above.

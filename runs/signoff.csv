@@ -16,20 +16,20 @@ tsi_slice,setup_slack_ns,-0.00266
 tsi_slice,synth_cells,11718
 tsi_slice,timed_endpoints,15054
 tsi_slice,wire_length_um,353878
-tsi_top,bench_cycles,39077
+tsi_top,bench_cycles,43981
 tsi_top,bench_port_gbps,135.74
 tsi_top,bench_read_latency_cycles,7
-tsi_top,bench_workload_from_ns,33942.3
-tsi_top,bench_workload_to_ns,35873.6
-tsi_top,cell_area_um2,1346.35
+tsi_top,bench_workload_from_ns,38544.2
+tsi_top,bench_workload_to_ns,40475.4
+tsi_top,cell_area_um2,2113.52
 tsi_top,core_area_um2,134234
 tsi_top,die_area_um2,135681
 tsi_top,excepted_endpoints,0
 tsi_top,exceptions,2
-tsi_top,hold_slack_ns,-0.045607
+tsi_top,hold_slack_ns,0.005198
 tsi_top,period_ns,0.943
-tsi_top,power_mw,186.46
-tsi_top,setup_slack_ns,-0.13216
-tsi_top,synth_cells,4545
-tsi_top,timed_endpoints,13906
-tsi_top,wire_length_um,348358
+tsi_top,power_mw,26.6104
+tsi_top,setup_slack_ns,0.021818
+tsi_top,synth_cells,4970
+tsi_top,timed_endpoints,14882
+tsi_top,wire_length_um,349567

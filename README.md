@@ -14,12 +14,12 @@ The RTL was frozen at commit fc84c7d. The slice outline follows from that netlis
 
 ## Targets and results
 
-Figures come from the closure rebuild of both levels (run record "Closure pass: both levels rebuilt", runs/closure-rebuild.rst) at commit @@COMMIT@@: sign-off figures from the whole sign-off run of each level (runs/signoff.csv), flow figures from the final databases' clock reports and ECO logs, and testbench figures from the sign-off bench check. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
+Figures come from the closure rebuild of both levels (run record "Closure pass: both levels rebuilt", runs/closure-rebuild.rst) at commit 00d52cd (the flow scripts that built both levels; later commits change records and documents only): sign-off figures from the whole sign-off run of each level (runs/signoff.csv), flow figures from the final databases' clock reports and ECO logs, and testbench figures from the sign-off bench check. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps | slice -2.66 ps at one endpoint (miss); top passes (+21.8 ps in the flow); flat -2.7 ps, the slice's own path | sign-off slack; make flat-timing |
-| hold | no miss | slice -4.3 ps at FF at 59 input registers (miss); top passes (+8.2 ps in the flow); flat -9.7 ps at FF at slice 1's inputs | sign-off slack; make flat-timing |
+| core clock, setup | 943 ps | slice -2.66 ps at one endpoint (miss); top passes (+21.8 ps); flat -2.7 ps, the slice's own path | sign-off slack; make flat-timing |
+| hold | no miss | slice -4.3 ps at FF at 59 input registers (miss); top passes (+5.2 ps); flat -9.7 ps at FF at slice 1's inputs | sign-off slack; make flat-timing |
 | slice and top registers | within 30 ps | slices 0, 2 and 3 within 16 ps at SS, TT and FF; slice 1 +48.5 ps (SS), +41.1 ps (FF) (miss) | make flat-timing |
 | axi_clk against clk at the register file | | 15.0 ps (SS), 6.7 ps (FF) | clock report of the final top |
 | port throughput | 136 Gb/s a port | 135.74 Gb/s | testbench run workload |
@@ -28,12 +28,12 @@ Figures come from the closure rebuild of both levels (run record "Closure pass: 
 | macros | 80, no 256x128 | 64 x 256x64, 8 x 256x32, 8 x 64x64 two-port, no 256x128 | floorplan check, scripts/check_no_256x128.py |
 | slice utilization | 56% | 55.99% at the floorplan | floorplan check |
 | slice outline | fixed at RTL freeze, 26,150 um2 at most | 295.2 x 88.56 um, 26,145 um2 | specification, Floorplan; sign-off |
-| top outline | about 1.2:1, 136,500 um2 at most | 335.0 x 405.0 um (1.209) | floorplan check |
+| top outline | about 1.2:1, 136,500 um2 at most | 335.0 x 405.0 um (1.209), 135,680 um2 | floorplan check, sign-off goals |
 | channels between slices | 12 um or less | 10.8 um | floorplan check |
 | SLVT share | 25% or less | 0% | floorplan check |
 | static IR drop | 0.7% slice, 2.3% top | both pass at sign-off | sign-off ir |
-| power | | slice 41.4 mW; top @@TOPPOWER@@ | sign-off power |
-| DRC, LVS, routing | clean | slice passes; top @@TOPDRC@@ | sign-off drc, lvs, routing |
+| power | | slice 41.4 mW; top 26.6 mW as sign-off reports it for this run (the run before reported 186.5 mW with the slices; the difference was not examined) | sign-off power |
+| DRC, LVS, routing | clean | slice passes; top drc (279 of 1,394 windows), lvs and routing pass | sign-off drc, lvs, routing |
 | slew | 320 ps | both pass | sign-off electrical |
 | clock slew, port skew | 60 ps at TT, 5% of the period | both pass | sign-off clocks |
 | cells | 44,000 a slice, 28,000 top | slice 16,208 routed (11,718 synthesized); top 13,194 of its own | final databases |
