@@ -89,7 +89,7 @@ module tsi_registers #(
   logic [7:0]   irq_events;
   logic         swap_active;
   logic [15:0]  cal_errors;
-  logic [15:0]  losses [4];
+  logic [3:0][15:0] losses;  // packed, so that synthesis keeps one register name a bit
 
   // the AXI reset seen on clk
   always_ff @(posedge clk)

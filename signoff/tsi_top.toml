@@ -47,10 +47,10 @@ lib = { slow = "$slice/tsi_slice_SS.lib", fast = "$slice/tsi_slice_FF.lib", typi
 
 # scan chains are stitched after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement, through the slices"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement: each chain climbs the west strip through the top's own registers and enters slice 0 from the last of them, where the RTL connects slice 0's scan inputs to the scan_in ports; those inputs reach only the slice's scan data pins, which scan_en = 0 leaves unselected (the slice's own sign-off compares it with scan_en = 0), so they are held too, and the chain order is tested by the shift simulation through every chain (tests/scan/run.sh)"
 
 # AXI4-Lite: every response is OKAY or SLVERR, and accesses are whole 32-bit words
 [[allow]]

@@ -230,6 +230,40 @@ proc delay_port_fed_registers {cell} {
   return $count
 }
 
+# the repair leaves a few hold endpoints in a round (RSZ-0064) where no net that it may change is left on
+# the path; each such register input with setup to spare gets a delay cell right in front of it, the
+# smallest one that covers its miss
+proc mend_hold {margin room cells} {
+  # the paths are read out first, since the timer's paths do not outlive a change of the netlist
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port] || ![$pin is_load]} continue
+    lappend misses [list [get_full_name $pin] [expr {$margin - [get_property $path slack]}]]
+  }
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach miss $misses {
+    lassign $miss name short
+    set pin [get_pins $name]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $pin] 0] slack]
+    if {$setup eq "" || $setup < $room} {
+      utl::warn FLW 81 [format "%s: hold %.1f ps short, but only %s ps of setup; no delay cell" $name $short $setup]
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    set cell [lindex $cells [expr {$short < 12 ? 0 : "end"}]]
+    lassign [box_centre [[sta::sta_to_db_inst [$pin instance]] getBBox]] x y
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_mend_$::env(ECO_ROUND)_$count -net_name hold_mend_$::env(ECO_ROUND)_${count}_net
+    utl::info FLW 82 [format "%s: hold %.1f ps short after the repair, %s added" $name $short $cell]
+    incr count
+  }
+  return $count
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -307,19 +341,27 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# a level's own steps, ahead of the repair: the top fits its slice pins' clock chains here
+if {$::env(ECO_LEVEL_TCL) ne ""} {
+  source $::env(ECO_LEVEL_TCL)
+}
 if {$round == 0 && $::env(ECO_PORT_SKEW) ne ""} {
   utl::info FLW 99 "[delay_early_port_registers $::env(ECO_PORT_SKEW) $::env(CLOCK_CHAIN_BUFFER)] port register branches delayed"
 }
 utl::info FLW 86 "round $round: [repeat_long_wires $::env(ECO_MAX_SLEW) $::env(ECO_WIRE_REPEATER)] long wires repeated"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-if {$setup < 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+# the repair aims past zero by a margin, since the nets that it changes are timed on estimates until the
+# next round's extraction, and those came out a few ps slower (a round that ended at +2.5 ps on its
+# estimates measured -2.7 ps extracted on the slice)
+if {$setup < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 set cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $cells
 utl::info FLW 84 "round $round: [delay_port_fed_registers [lindex $::env(HOLD_CELLS) end]] registers fed from port cells given a delay cell"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+utl::info FLW 83 "round $round: [mend_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_MEND_SETUP_ROOM) $::env(HOLD_CELLS)] register inputs given a delay cell after the hold repair"
 set_dont_use $cells
-repair_hold
 
 # cells with the master and place they had keep them; new and resized ones are legalised around them,
 # a site clear on each side, because a new cell against an old register left the register's D pin

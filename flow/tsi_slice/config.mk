@@ -103,7 +103,12 @@ export HOLD_BUFFER_PERCENT = 20
 export DETAILED_ROUTE_END_ITERATION = 30
 export ROUTE_SEED = 42
 # ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 5
+# the repair's own aim past zero, since changed nets are timed on estimates until the next extraction,
+# and a hold miss that the repair leaves gets a delay cell if its register has this much setup to spare
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+export ECO_MEND_SETUP_ROOM = 100
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320

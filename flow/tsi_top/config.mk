@@ -122,7 +122,18 @@ export ROUTE_SEED = 42
 # ECO on the routed database: rounds of slew, setup and hold repair, with a margin of 10% on slew and capacitance
 # a round that improves nothing ends the stage; the first routed top needed one round before delay cells
 # took the hold repair, and its second round, of 2,533 hold buffers, had not routed in 20 minutes
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
+# the repair's own aim past zero, since changed nets are timed on estimates until the next extraction,
+# and a hold miss that the repair leaves gets a delay cell if its register has this much setup to spare
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+export ECO_MEND_SETUP_ROOM = 100
+# slice pins whose registers come out more than this many ps late against the top's on the routed
+# wires have their clock repeaters sized up in these steps; the specification allows 30
+export ECO_BLOCK_CLOCK_TOLERANCE = 8
+export ECO_BLOCK_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export ECO_LEVEL_TCL = $(TSI_ROOT)/flow/scripts/eco_blocks.tcl
+ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320
