@@ -128,12 +128,16 @@ export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MEND_SETUP_ROOM = 100
-# slice pins whose registers come out more than this many ps late against the top's on the routed
-# wires have their clock repeaters sized up in these steps; the specification allows 30
+# slice pins whose registers come out more than the tolerance off the target against the top's on the
+# routed wires have their clock repeaters sized in these steps; the specification allows 30 ps. The
+# slice's clock report gives its insertion with a BUFx4 driving its port, and behind the top's chains
+# flat timing of the closure rebuild measured it 13 to 30 ps shorter at SS and 2 to 10 ps at FF, so
+# the fit aims 10 ps late on the report's figures
+export ECO_BLOCK_CLOCK_TARGET = 10
 export ECO_BLOCK_CLOCK_TOLERANCE = 8
 export ECO_BLOCK_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export ECO_LEVEL_TCL = $(TSI_ROOT)/flow/scripts/eco_blocks.tcl
-ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW
+ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TARGET ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320
