@@ -264,6 +264,41 @@ proc mend_hold {margin room cells} {
   return $count
 }
 
+# the repair leaves setup misses at clock-gate enables, whose gating checks it does not take as
+# endpoints (RSZ-0098 on a slice round measured at -12.5 ps at u_icg/ENA); on each such path the
+# buffer with the slowest output edge is sized up one step, in passes until none is left to grow
+proc mend_setup {margin ladder passes} {
+  set count 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set chosen {}
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set best ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst isDoNotTouch]} continue
+        set size [lsearch -exact $ladder [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $ladder] - 1} continue
+        set edge [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$best eq "" || $edge > [lindex $best 1]} {
+          set best [list [$inst getName] $edge $size]
+        }
+      }
+      if {$best ne "" && ![dict exists $chosen [lindex $best 0]]} {
+        dict set chosen [lindex $best 0] [lindex $best 2]
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {name size} $chosen {
+      replace_cell [get_cells $name] [lindex $ladder [expr {$size + 1}]]
+      incr count
+    }
+    sta::worst_slack_cmd max
+  }
+  return $count
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -356,6 +391,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_S
 if {$setup < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
+utl::info FLW 78 "round $round: [mend_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_LADDER) 4] buffers on paths short of setup sized up after the repair"
 set cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $cells
 utl::info FLW 84 "round $round: [delay_port_fed_registers [lindex $::env(HOLD_CELLS) end]] registers fed from port cells given a delay cell"

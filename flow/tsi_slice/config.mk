@@ -109,6 +109,9 @@ export ECO_ROUNDS = 5
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MEND_SETUP_ROOM = 100
+# buffers that the ECO sizes up on paths that its repair leaves short of setup (clock-gate enables)
+export ECO_SETUP_LADDER = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320

@@ -128,6 +128,9 @@ export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MEND_SETUP_ROOM = 100
+# buffers that the ECO sizes up on paths that its repair leaves short of setup (clock-gate enables)
+export ECO_SETUP_LADDER = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # slice pins whose registers come out more than the tolerance off the target against the top's on the
 # routed wires have their clock repeaters sized in these steps; the specification allows 30 ps. The
 # slice's clock report gives its insertion with a BUFx4 driving its port, and behind the top's chains
