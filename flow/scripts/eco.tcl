@@ -388,6 +388,10 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_S
 # the repair aims past zero by a margin, since the nets that it changes are timed on estimates until the
 # next round's extraction, and those came out a few ps slower (a round that ended at +2.5 ps on its
 # estimates measured -2.7 ps extracted on the slice)
+# the worst slack is read again here: without a timing query between the refresh above and the repair,
+# repair_timing found no setup violations in a slice round that this query put at -12.5 ps (RSZ-0098)
+set setup [worst_slack -max -scene slow]
+utl::info FLW 77 [format "round %d: setup WNS %.1f ps at slow before the repair" $round $setup]
 if {$setup < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
