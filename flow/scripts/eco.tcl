@@ -376,6 +376,10 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# a timing query right after the reread: without one, the later steps left the timer on figures that
+# put a slice round 26 ps better than its extraction (+13.8 ps against -12.5), and the repair then
+# found no setup violations (RSZ-0098)
+worst_slack -max -scene slow
 # a level's own steps, ahead of the repair: the top fits its slice pins' clock chains here
 if {$::env(ECO_LEVEL_TCL) ne ""} {
   source $::env(ECO_LEVEL_TCL)
@@ -388,8 +392,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_S
 # the repair aims past zero by a margin, since the nets that it changes are timed on estimates until the
 # next round's extraction, and those came out a few ps slower (a round that ended at +2.5 ps on its
 # estimates measured -2.7 ps extracted on the slice)
-# the worst slack is read again here: without a timing query between the refresh above and the repair,
-# repair_timing found no setup violations in a slice round that this query put at -12.5 ps (RSZ-0098)
+# the worst slack is read again right before the repair, which it decides on
 set setup [worst_slack -max -scene slow]
 utl::info FLW 77 [format "round %d: setup WNS %.1f ps at slow before the repair" $round $setup]
 if {$setup < $::env(ECO_SETUP_MARGIN)} {

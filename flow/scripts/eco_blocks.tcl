@@ -108,4 +108,5 @@ if {$sized > 0} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  worst_slack -max -scene slow
 }
