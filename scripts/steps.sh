@@ -26,6 +26,8 @@ signoff_step() {
   local config="$2"
   local folder="$3"
   shift 3
+  # the transcript sits beside the run's folder, whose parent a clean checkout does not have yet
+  mkdir -p "$(dirname "$folder")"
   signoff run "$config" -j "$cores" --out "$folder" "$@" | tee "$folder.txt"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
