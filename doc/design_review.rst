@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, and DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - Chain k climbs from its south pin through its share of the top's ``clk`` registers, row by row up the west strip, then runs through slices 0 to 3 from north to south and ends beside the south pins, so no hop crosses the die.
      - scan shift simulation of every chain on the routed netlists (tests/scan/run.sh), and the top's setup at SS
-     - passes: the top's setup at SS passes at sign-off, and the scan shift simulation passes all nine chains (run record Closure pass: both levels rebuilt); the equivalence checks see slice 0's scan inputs driven differently from the RTL (signoff/pending)
+     - passes: the top's setup at SS passes at sign-off, and the scan shift simulation passes all nine chains (run record Closure pass: both levels rebuilt); the equivalence checks' view of slice 0's scan inputs is settled by DR-28
    * - DR-15
      - The routed top missed setup at SS by 70.8 ps at ``u_registers/response_rdata`` and by 25.2 ps at the response gate's enable, from ``slice_select[1]`` in the south-west corner. The AND-OR that selects a slice's read data was placed about 230 um north, beside the data, so the select crossed the strip and the result came back in one cycle. The configuration bus itself met timing, with 79.6 ps at slice 0's request as its thinnest margin.
      - serious
@@ -126,28 +126,58 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - moderate
      - A round that improves none of setup, hold and the electrical count ends the stage, nets changed by the repair are timed on estimates, long wires that extraction finds over the slew limit get a repeater halfway, new cells are legalised a site clear of their neighbours, the nets beside them are routed again, and access points are found again after the repair's placement.
      - the ECO stage of the final slice and top (logs/8_eco_*.log)
-     - passes at the top (clean after one round); the slice ends its three rounds 2.7 ps short in setup and hold (signoff/pending)
+     - passes: on the clean build the slice's ECO ends clean after two rounds and the top's after two (run record Closure pass 2)
    * - DR-20
      - In the slice, 17 of 848 port registers sat 47.28 ps from the mean at SS against 47.15 ps, because the input strip was clocked 25 ps early for its hold. One register D pin (``u_config.cfg_rdata[17]``) saw 397 ps of slew at the end of a 130 um wire from a 16x buffer that the estimates had within the limit.
      - moderate
      - The input strip is clocked at the mean and its hold is met with delay cells, the ECO delays port registers more than 35 ps ahead of the mean, and wires are repeated beyond 100 um from placement on.
      - port skew and slew at the slice's sign-off
-     - slew and port skew pass at the slice's sign-off; setup misses by 2.66 ps at one endpoint and hold by 4.3 ps at 59 input registers (signoff/pending)
+     - passes: slew and port skew pass at the slice's sign-off, and the last setup and hold misses were closed by the ECO changes of DR-24 and DR-25
    * - DR-21
      - Flat timing put the slices' mean register arrival 56.0 to 12.5 ps before the top's at SS (limit 30 ps) while FF was within 30 ps. The slice pins were fed through BUFx12 repeaters over up to 400 um, whose delay grows less from FF to SS than the top's padding of BUFx4 cells and the slices' own trees.
      - serious
      - The slice pins are fed through chains of the same BUFx4 cells that pad the top's branches, each chain is fitted to the mean of its offsets at SS and FF, and the top's branches are balanced at SS, where setup binds.
      - flat timing of the final levels in both modes at SS, FF and TT (make flat-timing)
-     - open: slices 0, 2 and 3 within 16 ps at SS, TT and FF; slice 1 41 to 49 ps late at all three, from its routed chain (flat timing fails)
+     - passes since the post-route fit of DR-26: all four slices within 20 ps at SS, FF and TT, and flat timing passes
    * - DR-22
      - ``make signoff`` had never run from a clean checkout, so the sign-off figures came from steps run one at a time.
      - moderate
      - The target rebuilds both levels and runs every step, the hand-off views and their check included.
      - make signoff from a clean checkout
-     - open: not run; the levels were rebuilt and signed off step by step
+     - run: make signoff from a clean clone, in five invocations with the stages kept by their content stamps (run record Closure pass 2); both levels end SIGNOFF PASS on that build
    * - DR-23
      - The specification's cell counts still came from the trial placement.
      - minor
      - The counts are replaced by the final routed figures, with the run named.
      - specification, section on size
      - corrected
+   * - DR-24
+     - The slice's ECO left 59 write-bus input registers 4.3 ps short of hold at FF (sign-off) after three rounds. Each is fed through the port buffer and a delay cell on the port net, cells that the ECO holds fixed, and the hold repair printed RSZ-0064 every round without inserting anything on the one net left, between the port buffer and the register.
+     - moderate
+     - After the hold repair, the ECO gives each register input still short of its 5 ps margin a delay cell right in front of it (HB1xp67 under 12 ps, HB4xp67 above) where the register has 100 ps of setup to spare.
+     - the slice's ECO log (FLW-0082, FLW-0083) and hold at FF at the slice's sign-off
+     - passes: the ECO gave 146 register inputs a delay cell in round 0 and 13 in round 1, and the slice's hold at FF passes at sign-off (+3.18 ps; -4.28 ps before), run record Closure pass 2
+   * - DR-25
+     - The slice's ECO left setup 2.7 to 12.5 ps short at SS. Its repair worked on estimates for the nets that it changed and stopped at +2.5 ps where extraction then measured -2.7 ps; the worst paths then ended at clock-gate enables in ``u_grain``, which ``repair_timing`` does not take as endpoints; and with no timing query between the timer's refresh and the repair, a round measured at -12.5 ps printed RSZ-0098 (no setup violations found) and repaired nothing.
+     - moderate
+     - The repair aims 10 ps past zero, reads the worst slack right before it starts, and is followed by sizing up, on each path still short of the margin, the buffer with the slowest output edge.
+     - the slice's ECO log (FLW-0077, FLW-0078, FLW-0090) and setup at SS at the slice's sign-off
+     - passes: the slice's ECO ended clean after two rounds (+5.8 ps at SS measured), and its setup passes at sign-off (+5.78 ps; -2.66 ps before), run record Closure pass 2
+   * - DR-26
+     - The slice-pin chains are fitted at the clock tree on estimated wires. Routed, slice 1's chain came out 41 to 49 ps slower than its estimate at SS, TT and FF, so flat timing put its registers that much after the top's and missed hold at FF by 9.7 ps at its inputs, while the top's sign-off, which times the slice by its Liberty view, passed. A rebuilt top then came out of routing with slice 0's registers 22.6 ps early and slice 1's 43.5 ps late on the slice's clock-report figures.
+     - serious
+     - The top's ECO measures each slice pin again on the extracted wires against the mean of the top's ``clk`` registers and sizes the chain's repeaters up or down, or adds one at the pin, until it is within 8 ps of a target 10 ps late on the report's figures (flat timing measured the slice's insertion behind the chains 13 to 30 ps shorter at SS and 2 to 10 ps at FF than its clock report).
+     - flat timing in both modes at SS, FF and TT (make flat-timing), and the top's ECO log (FLW-0080)
+     - passes: on the clean build the slices sit +2.7, -10.1, -3.7 and -19.7 ps from the top's registers at SS and +11.0, -1.3, -6.9 and -14.7 ps at FF, and flat timing passes in both modes at SS, FF and TT (hold at FF +4.6 ps func, +6.0 ps shift), run record Closure pass 2; the stage has no guard of its own on the offsets
+   * - DR-27
+     - The formal comparison of the top with its RTL failed on 32 registers. Synthesis took the unpacked array ``u_registers.losses`` (four 16-bit counters) for a memory, merged its constant-address write ports into two 32-bit words and named the flip-flops ``losses[0][0]`` to ``losses[1][31]``, so ``losses[1][0..15]`` of the netlist (the RTL's ``losses[2]``) were paired with the RTL's ``losses[1]``.
+     - minor
+     - The array is packed (``logic [3:0][15:0]``), which synthesis never takes for a memory; its bits are named alike in the netlist and in the RTL. No logic changed.
+     - the top's rtl and equiv checks at sign-off; bench and coverage on the changed RTL
+     - passes: the top's rtl and equiv checks pass at sign-off of the clean build
+   * - DR-28
+     - With the chains entering slice 0 from the top's own registers (DR-14), the comparison of the top with its synthesized netlist and its RTL failed on ``u_slice0/scan_in[0..7]``, which the RTL connects to the ``scan_in`` ports.
+     - minor
+     - The top's ``[[inserted]]`` entry holds ``u_slice0/scan_in`` at 0 with ``scan_en`` in the functional comparison: those inputs reach only the slice's scan data pins, which ``scan_en = 0`` leaves unselected, and the slice's own sign-off compares it with ``scan_en = 0``. The chain order is tested by the shift simulation through every chain.
+     - the top's equiv and rtl checks at sign-off; tests/scan/run.sh on the final netlists
+     - passes: the top's rtl and equiv checks pass at sign-off of the clean build, and the shift simulation passes all nine top chains

@@ -24,7 +24,7 @@ Clocks
 
 The clock controller must bypass its divider in shift mode, because the shift constraints of the block declare ``axi_clk`` as ``clk`` divided by one. The skew between the ``clk`` and ``axi_clk`` pins must stay within 30 ps in both directions at all corners. Block sign-off includes these 30 ps in the uncertainty between the two clocks and no more, so a larger skew at the pins is not covered. Both clock pins are on the south edge.
 
-Each clock pin feeds a tree of its own inside the block, and the ``axi_clk`` tree is balanced to the arrival of the ``clk`` tree at the register file. The chip tree must therefore deliver the two pins with their rising edges aligned, and it sees each pin as a sink with the insertion delay below. The figures are the mean clock arrival at the registers, counted from the pin on extracted parasitics. SS and FF come from the clock reports of the final databases (run records Rebuilt slice through sign-off and Rebuilt top through sign-off and flat timing). TT comes from ``make handoff`` on the same databases, which prints all three corners in the header of each hand-off SDC and agrees with the clock reports at SS and FF.
+Each clock pin feeds a tree of its own inside the block, and the ``axi_clk`` tree is balanced to the arrival of the ``clk`` tree at the register file. The chip tree must therefore deliver the two pins with their rising edges aligned, and it sees each pin as a sink with the insertion delay below. The figures are the mean clock arrival at the registers, counted from the pin on extracted parasitics, from ``make signoff`` run from a clean checkout (run record "Closure pass 2"): SS and FF from the clock reports of the final databases, TT from ``make handoff`` in the same run, which prints all three corners in the header of each hand-off SDC and agrees with the clock reports at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +37,24 @@ Each clock pin feeds a tree of its own inside the block, and the ``axi_clk`` tre
      - FF
    * - ``tsi_top``
      - ``clk``
-     - 1,385 of the top's own
-     - 700.0 ps
-     - 516.4 ps
-     - 410.0 ps
+     - 1,625 of the top's own
+     - 711.0 ps
+     - 530.1 ps
+     - 424.1 ps
    * - ``tsi_top``
      - ``axi_clk``
      - 98 of the AXI slave
-     - 718.0 ps
-     - 530.8 ps
-     - 419.3 ps
+     - 726.0 ps
+     - 536.4 ps
+     - 423.6 ps
    * - ``tsi_slice``
      - ``clk``
      - 2,865
-     - 375.8 ps
-     - 284.0 ps
-     - 232.8 ps
+     - 387.9 ps
+     - 288.7 ps
+     - 233.5 ps
 
-Inside the top each slice clock pin is fed ahead of the top's registers by about the slice's insertion delay, so that the slice registers meet the top's within 30 ps. Flat timing checks this. In run record Rebuilt top through sign-off and flat timing it holds at FF, but at SS three slices' registers sit 36 to 56 ps ahead of the top's. The ``clk`` registers of the register file sit 23.9 ps (SS) and 18.7 ps (FF) ahead of the ``axi_clk`` registers of the slave.
+Inside the top each slice clock pin is fed ahead of the top's registers by about the slice's insertion delay, through a chain of repeaters that the clock tree fits on estimated wires and the ECO fits again on the routed ones, so that the slice registers meet the top's within 30 ps. Flat timing checks this. In the same run the four slices' registers sit +2.7, -10.1, -3.7 and -19.7 ps from the top's at SS, +11.0, -1.3, -6.9 and -14.7 ps at FF and +5.3, -6.5, -7.5 and -17.4 ps at TT. The ``clk`` registers of the register file sit 21.7 ps (SS) and 7.2 ps (FF) ahead of the ``axi_clk`` registers of the slave.
 
 The constraints generate ``axi_clk`` from ``clk`` on the block's own ``axi_clk`` port, since the divider is in the chip. OpenSTA reports this as STA-1062 (no path from the master clock to the generated clock's source pin) and times ``axi_clk`` with the declared ratio. The chip's own constraints should generate ``axi_clk`` at the divider's output instead.
 
@@ -132,14 +132,14 @@ Both levels have one supply pair, VDD and VSS, and no other domain.
      - 16 VDD and 16 VSS straps on M9, 1.6 um wide at a 21.6 um pitch, north to south over the whole height
      - M1 and M2 rails, M5 at 5.4 um, M6 at 10.8 um, M7 at 10.8 um, M8 and M9 mesh at 21.6 um; M7 straps over each slice reach its M6 pins, M5 straps reach the aligner buffers' M4 pins
      - 2.3%, from the M9 pins to the slice pins
-     - 2.12% VDD, 2.27% VSS
+     - 2.13% VDD, 2.29% VSS
    * - ``tsi_slice``
      - 8 VDD and 8 VSS straps on M6, 0.288 um wide at a 10.8 um pitch, west to east over the whole width
      - M1 and M2 rails, M5 at 2.7 um between the macros and 5.4 um over them, M6 at 10.8 um; the SRAMs' M4 pins are reached from M5
      - 0.7%, inside the slice
-     - 0.51% on each rail
+     - 0.50% VDD, 0.46% VSS
 
-The static IR drop limit of 3% per rail is counted from the M9 pins of the top and divided between the levels because their drops add, so the drop in the chip grid down to the block pins is outside it. The sign-off figures are those of the run records named under Clocks. The chip grid must reach every M9 strap of the block. The power estimate is given in Specification, section Power, IR drop and threshold voltage, and sign-off measured 186.5 mW for the top with its four slices. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
+The static IR drop limit of 3% per rail is counted from the M9 pins of the top and divided between the levels because their drops add, so the drop in the chip grid down to the block pins is outside it. The sign-off figures are those of the run records named under Clocks. The chip grid must reach every M9 strap of the block. The power estimate is given in Specification, section Power, IR drop and threshold voltage, and sign-off measured 192.4 mW at TT for the top with its four slices, each counted with the 41.4 mW of its own run. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
 
 Scan test
 ---------
@@ -169,7 +169,7 @@ Each slice has eight chains, ``scan_in[k]`` to ``scan_out[k]`` on its west edge.
      - ``clk``
      - 359
 
-On the routed top of run record Closure pass: both levels rebuilt, the 1,625 own ``clk`` registers give 204 to chain 0 and 203 to chains 1 to 7, so top chains 0 to 6 hold 1,635 or 1,636 registers and chain 7 holds 1,639 (each slice chain holds 358 registers, and 359 for chain 7). Chain 8 holds the 98 ``axi_clk`` registers. The lengths of any build are read from its floorplan check, which prints every chain (``INFO chain k: N flops, B blocks``) and which the scan shift simulation (``tests/scan/run.sh``) takes as its expected lengths.
+On the routed tops of run records Closure pass: both levels rebuilt and Closure pass 2 alike, the 1,625 own ``clk`` registers give 204 to chain 0 and 203 to chains 1 to 7, so top chains 0 to 6 hold 1,635 or 1,636 registers and chain 7 holds 1,639 (each slice chain holds 358 registers, and 359 for chain 7). Chain 8 holds the 98 ``axi_clk`` registers. The lengths of any build are read from its floorplan check, which prints every chain (``INFO chain k: N flops, B blocks``) and which the scan shift simulation (``tests/scan/run.sh``) takes as its expected lengths.
 
 Chains are stitched from each register's QN output to the next scan input, so a chain with an odd number of registers delivers its bits inverted. The shift ports have 30% of the 10 ns period at the block. ``scan_en`` is held constant by case analysis in each mode, so its change between shift and capture is not timed and it must settle for a whole shift cycle before the capture edge.
 

@@ -96,3 +96,33 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - pass
      - 2,113.5
      - closure-rebuild.rst
+   * - trial top, slice clock fit
+     - top
+     - ECO; flat timing
+     - +4.0 (flow)
+     - not read
+     - +3.7 (flow)
+     - 0
+     - not run
+     - not read
+     - closure-eco.rst
+   * - clean build, slice
+     - slice
+     - sign-off (make signoff, and --release), recorded
+     - +5.8
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 2,432.5
+     - closure-eco.rst
+   * - clean build, top
+     - top
+     - sign-off (make signoff, and --release), recorded; flat timing
+     - +26.3
+     - 0
+     - +5.8
+     - 0
+     - pass
+     - 2,139.5
+     - closure-eco.rst

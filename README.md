@@ -10,45 +10,45 @@ The pictures are drawn by flow/scripts/picture.py from the final databases (`mak
 
 ## RTL freeze
 
-The RTL was frozen at commit fc84c7d. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. The slice's RTL has not changed since. The top's RTL changed once after the freeze, for a reason from the sign-off setup report: a register stage on the configuration bus beside each slice, and a read-back that no longer routes the slice select across the strip (commits 25255cc and 58edf37, rows DR-15 and DR-16 of the review table, which record the independent review of the change).
+The RTL was frozen at commit fc84c7d. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. The slice's RTL has not changed since. The top's RTL changed twice after the freeze. The first change has its reason in the sign-off setup report: a register stage on the configuration bus beside each slice, and a read-back that no longer routes the slice select across the strip (commits 25255cc and 58edf37, rows DR-15 and DR-16 of the review table, which record the independent review of the change). The second changes no logic: the register file's `losses` counters are a packed array, so that synthesis keeps their bit names and the formal comparison with the RTL pairs them (commit f5874a4, row DR-27).
 
 ## Targets and results
 
-Figures come from the closure rebuild of both levels (run record "Closure pass: both levels rebuilt", runs/closure-rebuild.rst) at commit 00d52cd (the flow scripts that built both levels; later commits change records and documents only): sign-off figures from the whole sign-off run of each level (runs/signoff.csv), flow figures from the final databases' clock reports and ECO logs, and testbench figures from the sign-off bench check. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
+Figures come from `make signoff` run from a clean checkout of commit 12f09c4 (run record "Closure pass 2", runs/closure-eco.rst, which says how that run was started and resumed): sign-off figures from its `signoff run` of each level, flow figures from the final databases' clock reports and ECO logs of that build, testbench figures from the sign-off bench check. Both levels also passed `signoff run --release` on the same build. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps | slice -2.66 ps at one endpoint (miss); top passes (+21.8 ps); flat -2.7 ps, the slice's own path | sign-off slack; make flat-timing |
-| hold | no miss | slice -4.3 ps at FF at 59 input registers (miss); top passes (+5.2 ps); flat -9.7 ps at FF at slice 1's inputs | sign-off slack; make flat-timing |
-| slice and top registers | within 30 ps | slices 0, 2 and 3 within 16 ps at SS, TT and FF; slice 1 +48.5 ps (SS), +41.1 ps (FF) (miss) | make flat-timing |
-| axi_clk against clk at the register file | | 15.0 ps (SS), 6.7 ps (FF) | clock report of the final top |
+| core clock, setup | 943 ps | slice +5.78 ps, top +26.25 ps, flat +5.8 ps (SS, func) | sign-off slack; make flat-timing |
+| hold | no miss | slice +3.18 ps, top +5.76 ps, flat +4.6 ps (FF, func) and +6.0 ps (FF, shift) | sign-off slack; make flat-timing |
+| slice and top registers | within 30 ps | slices +2.7, -10.1, -3.7, -19.7 ps at SS; +11.0, -1.3, -6.9, -14.7 ps at FF; +5.3, -6.5, -7.5, -17.4 ps at TT | make flat-timing |
+| axi_clk against clk at the register file | | 21.7 ps (SS), 7.2 ps (FF) | clock report of the final top |
 | port throughput | 136 Gb/s a port | 135.74 Gb/s | testbench run workload |
 | egress read latency | 8 cycles or fewer | 7 cycles | testbench run workload |
 | configuration access | | 10 clk cycles for a slice access, 4 for the top's own registers | interface, register access |
 | macros | 80, no 256x128 | 64 x 256x64, 8 x 256x32, 8 x 64x64 two-port, no 256x128 | floorplan check, scripts/check_no_256x128.py |
 | slice utilization | 56% | 55.99% at the floorplan | floorplan check |
-| slice outline | fixed at RTL freeze, 26,150 um2 at most | 295.2 x 88.56 um, 26,145 um2 | specification, Floorplan; sign-off |
+| slice outline | fixed at RTL freeze, 26,150 um2 at most | 295.2 x 88.56 um, 26,145 um2 | specification, Floorplan; sign-off goals |
 | top outline | about 1.2:1, 136,500 um2 at most | 335.0 x 405.0 um (1.209), 135,680 um2 | floorplan check, sign-off goals |
 | channels between slices | 12 um or less | 10.8 um | floorplan check |
 | SLVT share | 25% or less | 0% | floorplan check |
-| static IR drop | 0.7% slice, 2.3% top | both pass at sign-off | sign-off ir |
-| power | | slice 41.4 mW; top 26.6 mW as sign-off reports it for this run (the run before reported 186.5 mW with the slices; the difference was not examined) | sign-off power |
-| DRC, LVS, routing | clean | slice passes; top drc (279 of 1,394 windows), lvs and routing pass | sign-off drc, lvs, routing |
-| slew | 320 ps | both pass | sign-off electrical |
-| clock slew, port skew | 60 ps at TT, 5% of the period | both pass | sign-off clocks |
-| cells | 44,000 a slice, 28,000 top | slice 16,208 routed (11,718 synthesized); top 13,194 of its own | final databases |
-| hold cells, top | | 1,759 delay cells (4,302 buffers before) | final database |
-| mutants caught | 26 of 30, 14 of 20 control | pass at both levels | sign-off mutants |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | sign-off coverage, in CI |
-| scan | full scan, 8 chains a slice, 9 at the top | every chain of both levels shifts end to end on the final netlists (slice 358 and 359 flops, top 1,635 to 1,639 through the slices and 98 on axi_clk) | tests/scan/run.sh |
+| static IR drop | 0.7% slice, 2.3% top | slice 0.50% VDD, 0.46% VSS; top 2.13% VDD, 2.29% VSS | sign-off ir |
+| power | | slice 41.4 mW; top 192.4 mW with its four slices (each counted with the 41.42 mW of its own run) | sign-off power |
+| DRC, LVS, routing | clean | both pass (the deck on 54 of the slice's 270 windows and 279 of the 1,394 of the top's) | sign-off drc, lvs, routing |
+| slew | 320 ps | both pass (slice worst 298.5 ps at SS) | sign-off electrical |
+| clock slew, port skew | 60 ps at TT, 5% of the period | both pass (slice 46.5 ps at TT; port skew 26.5 ps at SS against 47.15) | sign-off clocks |
+| cells | 44,000 a slice, 28,000 top | slice 16,351 routed (11,718 synthesized); top 13,332 of its own | final databases |
+| hold cells | | slice 1,047, top 1,877 delay cells | final databases |
+| mutants caught | 26 of 30, 14 of 20 control | slice 28 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (one more proved equivalent) | sign-off mutants |
+| coverage | 90% lines and branches | slice 100% lines, 98.2% branches; top 100% lines, 99.5% branches | sign-off coverage, in CI |
+| scan | full scan, 8 chains a slice, 9 at the top | every chain of both levels shifts end to end on the final netlists (slice 358 and 359 flops, top 1,635 to 1,639 through the slices and 98 on axi_clk) | tests/scan/run.sh in make signoff |
 
 ## Status
 
 Closed: the specification, interface and review table (doc/), the reference model and self-checking testbench, the RTL of both levels, the memory release and its test, the constraints of both levels in both modes, scan with a shift simulation through every chain, the four-state reset simulation, the layout of both levels to GDS with their abstracts, the ECO stage, flat timing across the hierarchy, the hand-off views with their check (`make handoff`), the memory release note and the integration notes.
 
-Not signed off. The slice's whole sign-off ends with two small timing misses in signoff/pending: setup 2.66 ps short at one endpoint and hold 4.3 ps short at FF at 59 input registers fed from the write-bus ports. The top passes setup, hold, slew, clocks, IR drop, bench, mutants and coverage, and misses the equivalence of slice 0's scan inputs (the chains now reach them through the top's registers), an undiagnosed difference of 32 registers from the RTL in the formal comparison, and the slice abstract it was routed with, which was rewritten during its ECO stage (signoff/pending). Flat timing fails on slice 1's clock, 41 to 49 ps late at every corner, and on the hold of its inputs at FF.
+Signed off: on the clean build named above, `signoff run` ends SIGNOFF PASS on `tsi_slice` (28 checks passed, also with `--release`) and on `tsi_top` (28 checks passed, levels included; its `--release` run failed only on the record check described next). The top's release run first failed only its record check, since runs/signoff.csv still held the top's power from a run whose levels check had failed (26.6 mW, the slices counted as zero; 192.4 mW now); the figures were recorded again from the same build. Flat timing passes in both modes at SS, FF and TT. The outcome of `make signoff` itself is in the run record, with how the run was started, stopped at the slice's ECO three times for fixes to the ECO and once for a fault of the sign-off step, and resumed with the stages kept by their content stamps.
 
-Open: a fit of the slice pins' clock chains on extracted parasitics, a route of the top against the final slice abstract, a fourth ECO round of the slice, `make signoff` from a clean checkout (not run), and release 1.0, which waits for both levels to close.
+Open and noticed: signoff/pending is empty. Margins are small: slice setup +5.8 ps and hold +3.2 ps, top hold +5.8 ps, the top's VSS drop 2.29% against 2.3%. The ECO's fit of the slice-pin clocks moved slice 1 by 41 ps between rounds after routing, and the stage has no guard of its own on those offsets (flat timing checks them). Mutant survivors stand without a better test: slice `config_request_1` stuck at 1 and `run_4` stuck at 1 in the slice's own run, `port_4[2]` stuck at 1, the register file's `abandoned` flag and `page_3` inverted at the top; the testbench does not check the 4 and 10 cycle response times.
 
 ## Use
 
