@@ -181,16 +181,35 @@ make signoff from a clean checkout
      - stopped again in the slice's ECO when the worst-slack query before the repair gave +13.8 ps on the same round; the fault was in the timer's state after the reread (section on the slice's setup).
    * - 4
      - 12f09c4
-     - layout of both levels passed (95 minutes: the slice's ECO in 3 rounds, then the top from synthesis), handoff, floorplan checks, scan shift of every chain (slice 34 s, top 373 s), the four-state simulation and flat timing passed. The slice's sign-off step failed although its run ended SIGNOFF PASS: its transcript's folder did not exist yet in a clean build, so ``tee`` could not open it. Stopped in the top's sign-off.
+     - layout of both levels passed (95 minutes: the slice's ECO in two rounds, then the top from synthesis), handoff, floorplan checks, scan shift of every chain (slice 34 s, top 373 s), the four-state simulation and flat timing passed. The slice's sign-off step failed although its run ended SIGNOFF PASS: its transcript's folder did not exist yet in a clean build, so ``tee`` could not open it. Stopped in the top's sign-off.
    * - 5
      - cc69307, then 1c5837a
-     - the step makes the folder first (scripts/steps.sh). Layout and hand-off kept by their stamps, the floorplan checks and the scan shift run again and passed. The run was then held between the scan and four-state steps while the top's release run (below) finished, and the clone was moved to 1c5837a, which changes only runs/signoff.csv, before the four-state, flat timing and sign-off steps ran. The slice's sign-off step passed (SIGNOFF PASS, 28 checks, 371 s); the top's sign-off step had not ended when this was written.
+     - the step makes the folder first (scripts/steps.sh). Layout and hand-off kept by their stamps, the floorplan checks and the scan shift run again and passed. The run was then held between the scan and four-state steps while the top's release run (below) finished, and the clone was moved to 1c5837a, which changes only runs/signoff.csv, before the four-state, flat timing and sign-off steps ran. It ended with every step passed and exit status 0, in 3,780 s of wall time (06:03 to 07:06 UTC, the hold included):
 
-Wall time: the layout took 44 minutes up to the slice's routing in invocation 1 and 95 minutes from the slice's ECO to the top's abstract in invocation 4; the checks and sign-off steps of invocation 5 took (until the top's sign-off step) 34 s and 373 s for the scan shift, 62 s for flat timing and 371 s for the slice's sign-off. A build from scratch in one uninterrupted invocation was not made, since each stop was for a fault that the run itself had shown; from the parts above it would take about two hours and a half for the layout and about an hour for the checks and the two sign-off runs, at 8 threads.
+::
+
+   == layout             passed in 1 s
+   == handoff            passed in 5 s
+   == floorplan_slice    passed in 10 s
+   == floorplan_top      passed in 15 s
+   == scan_slice         passed in 25 s
+   == scan_top           passed in 385 s
+   == fourstate          passed in 1291 s   (the hold above included)
+   == flat_timing        passed in 62 s
+   == signoff_slice      passed in 371 s
+   == signoff_top        passed in 1615 s
+   10 passed, 0 failed
+
+   SIGNOFF PASS tsi_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tsi_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in the clone, which has no copy of the locked limits beside it; the project's own copies of them are in signoff/ and the limits files include them.
+
+Wall time: the layout took 44 minutes up to the slice's routing in invocation 1 and 95 minutes from the slice's ECO to the top's abstract in invocation 4; the checks and sign-off steps of invocation 5 took 3,780 s with the hold. A build from scratch in one uninterrupted invocation was not made, since each stop was for a fault that the run itself had shown; from the parts above it would take about two hours and a half for the layout and about an hour for the checks and the two sign-off runs, at 8 threads.
 
 Release runs
 ------------
 
-On the same build, ``signoff run --release`` ended SIGNOFF PASS on the slice (28 checks passed) at commit 12f09c4. On the top it first ended SIGNOFF FAIL with 28 checks passed and one failed: record, since runs/signoff.csv still held the top's power from the closure rebuild (26.61 mW, when its levels check had failed and the slices counted as zero), against 192.41 mW now. The figures that moved were recorded again from the same build (``signoff run --record``: the slice whole, the top's power, slack, size, design, routing, parasitics and placement checks) and committed as 1c5837a, on which both release runs ran again: the slice's ended SIGNOFF PASS (28 checks, record included); the top's had not ended when this was written.
+On the same build, ``signoff run --release`` ended SIGNOFF PASS on the slice (28 checks passed) at commit 12f09c4. On the top it first ended SIGNOFF FAIL with 28 checks passed and one failed: record, since runs/signoff.csv still held the top's power from the closure rebuild (26.61 mW, when its levels check had failed and the slices counted as zero), against 192.41 mW now. The figures that moved were recorded again from the same build (``signoff run --record``: the slice whole, the top's power, slack, size, design, routing, parasitics and placement checks) and committed as 1c5837a, on which both release runs ran again: the slice's ended SIGNOFF PASS (28 checks, record included). The top's ended SIGNOFF FAIL with 27 checks passed and two failed, levels ("no run of its own has judged this GDS") and record (power 26.73 mW against 192.41): it ran beside ``make signoff``, whose slice sign-off and the slice's release run emptied and rewrote their folders while the top's power and levels checks looked for the slice's run, so the slices counted as zero. This is a fault of how the runs were started side by side, not of the design; the plain top run of ``make signoff``, made after its slice run, passed both checks. A third release run of the top, started alone at 07:16 UTC, had not ended when this was written, so release 1.0 is not declared at this commit.
 
 Sign-off figures of the clean build: slice setup +5.78 ps at SS and hold +3.18 ps at FF, 41.42 mW, IR drop 0.50% (VDD) and 0.46% (VSS); top setup +26.25 ps, hold +5.76 ps, 192.4 mW with its slices, IR drop 2.13% (VDD) and 2.29% (VSS) against 2.3%, the DRC deck on 279 of 1,394 windows with no marker in the judged rules, mutants 28 of 30 and 19 of 20, coverage 100% of lines and 99.5% of branches.
