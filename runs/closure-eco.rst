@@ -210,6 +210,6 @@ Wall time: the layout took 44 minutes up to the slice's routing in invocation 1 
 Release runs
 ------------
 
-On the same build, ``signoff run --release`` ended SIGNOFF PASS on the slice (28 checks passed) at commit 12f09c4. On the top it first ended SIGNOFF FAIL with 28 checks passed and one failed: record, since runs/signoff.csv still held the top's power from the closure rebuild (26.61 mW, when its levels check had failed and the slices counted as zero), against 192.41 mW now. The figures that moved were recorded again from the same build (``signoff run --record``: the slice whole, the top's power, slack, size, design, routing, parasitics and placement checks) and committed as 1c5837a, on which both release runs ran again: the slice's ended SIGNOFF PASS (28 checks, record included). The top's ended SIGNOFF FAIL with 27 checks passed and two failed, levels ("no run of its own has judged this GDS") and record (power 26.73 mW against 192.41): it ran beside ``make signoff``, whose slice sign-off and the slice's release run emptied and rewrote their folders while the top's power and levels checks looked for the slice's run, so the slices counted as zero. This is a fault of how the runs were started side by side, not of the design; the plain top run of ``make signoff``, made after its slice run, passed both checks. A third release run of the top, started alone at 07:16 UTC, had not ended when this was written, so release 1.0 is not declared at this commit.
+On the same build, ``signoff run --release`` ended SIGNOFF PASS on the slice (28 checks passed) at commit 12f09c4. On the top it first ended SIGNOFF FAIL with 28 checks passed and one failed: record, since runs/signoff.csv still held the top's power from the closure rebuild (26.61 mW, when its levels check had failed and the slices counted as zero), against 192.41 mW now. The figures that moved were recorded again from the same build (``signoff run --record``: the slice whole, the top's power, slack, size, design, routing, parasitics and placement checks) and committed as 1c5837a, on which both release runs ran again: the slice's ended SIGNOFF PASS (28 checks, record included). The top's ended SIGNOFF FAIL with 27 checks passed and two failed, levels ("no run of its own has judged this GDS") and record (power 26.73 mW against 192.41): it ran beside ``make signoff``, whose slice sign-off and the slice's release run emptied and rewrote their folders while the top's power and levels checks looked for the slice's run, so the slices counted as zero. This is a fault of how the runs were started side by side, not of the design; the plain top run of ``make signoff``, made after its slice run, passed both checks. A third release run of the top, started alone at 07:16 UTC (12 threads), ended SIGNOFF PASS with 29 checks passed, levels and record included. Release 1.0 is therefore commit 1c5837a with this build.
 
 Sign-off figures of the clean build: slice setup +5.78 ps at SS and hold +3.18 ps at FF, 41.42 mW, IR drop 0.50% (VDD) and 0.46% (VSS); top setup +26.25 ps, hold +5.76 ps, 192.4 mW with its slices, IR drop 2.13% (VDD) and 2.29% (VSS) against 2.3%, the DRC deck on 279 of 1,394 windows with no marker in the judged rules, mutants 28 of 30 and 19 of 20, coverage 100% of lines and 99.5% of branches.

@@ -14,7 +14,7 @@ The RTL was frozen at commit fc84c7d. The slice outline follows from that netlis
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout (run record "Closure pass 2", runs/closure-eco.rst, which says how that run was started and resumed): its layout of both levels at commit 12f09c4, its checks and sign-off runs at commit 1c5837a, which changes only the sign-off step's driver and runs/signoff.csv; later commits change records and documents only: sign-off figures from its `signoff run` of each level, flow figures from the final databases' clock reports and ECO logs of that build, testbench figures from the sign-off bench check. The slice also passed `signoff run --release` on the same build; the top's release run is described under Status. Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
+Figures come from `make signoff` run from a clean checkout (run record "Closure pass 2", runs/closure-eco.rst, which says how that run was started and resumed): its layout of both levels at commit 12f09c4, its checks and sign-off runs at commit 1c5837a, which changes only the sign-off step's driver and runs/signoff.csv; later commits change records and documents only: sign-off figures from its `signoff run` of each level, flow figures from the final databases' clock reports and ECO logs of that build, testbench figures from the sign-off bench check. Both levels also pass `signoff run --release` on the same build (release 1.0, under Status). Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Figures come from `make signoff` run from a clean checkout (run record "Closure 
 
 Closed: the specification, interface and review table (doc/), the reference model and self-checking testbench, the RTL of both levels, the memory release and its test, the constraints of both levels in both modes, scan with a shift simulation through every chain, the four-state reset simulation, the layout of both levels to GDS with their abstracts, the ECO stage, flat timing across the hierarchy, the hand-off views with their check (`make handoff`), the memory release note and the integration notes.
 
-Signed off: `make signoff` from a clean clone ended with all 10 steps passed, SIGNOFF PASS on `tsi_slice` (28 checks) and SIGNOFF PASS on `tsi_top` (29 checks, levels included), and flat timing passing in both modes at SS, FF and TT. The run record says how that run was started, stopped in the slice's ECO three times for fixes to the ECO and once for a fault of the sign-off step, and resumed with the stages kept by their content stamps. `signoff run --release` passes on the slice. On the top it has not passed yet: its first run failed only the record check, since runs/signoff.csv still held the top's power from a run whose levels check had failed (26.6 mW, the slices counted as zero, against 192.4 mW), and the figures were recorded again from the same build; its second run, started beside `make signoff`, failed levels and record because the slice's sign-off folders were being rewritten while it looked for them. Release 1.0 is therefore not declared at this commit.
+Signed off: `make signoff` from a clean clone ended with all 10 steps passed, SIGNOFF PASS on `tsi_slice` (28 checks) and SIGNOFF PASS on `tsi_top` (29 checks, levels included), and flat timing passing in both modes at SS, FF and TT. The run record says how that run was started, stopped in the slice's ECO three times for fixes to the ECO and once for a fault of the sign-off step, and resumed with the stages kept by their content stamps. **Release 1.0** is commit 1c5837a with the build of that `make signoff`: `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included) at that commit. Two earlier release runs of the top failed and are recorded: the first on the record check alone, since runs/signoff.csv still held the top's power from a run whose levels check had failed (26.6 mW against 192.4 mW; the figures were then recorded again from the same build), the second on levels and record because it ran beside the slice's sign-off runs while they rewrote their folders.
 
 Open and noticed: signoff/pending is empty. Margins are small: slice setup +5.8 ps and hold +3.2 ps, top hold +5.8 ps, the top's VSS drop 2.29% against 2.3%. The ECO's fit of the slice-pin clocks moved slice 1 by 41 ps between rounds after routing, and the stage has no guard of its own on those offsets (flat timing checks them). Mutant survivors stand without a better test: slice `config_request_1` stuck at 1 and `run_4` stuck at 1 in the slice's own run, `port_4[2]` stuck at 1, the register file's `abandoned` flag and `page_3` inverted at the top; the testbench does not check the 4 and 10 cycle response times.
 
