@@ -54,7 +54,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The run-time copy of the views drops the placeholder power tables, sign-off adds the budget to each instance, and power and IR figures are marked as resting on budgeted SRAM power. The IR drop is split 2.3% to the top and 0.7% to a slice.
      - power and IR drop of both levels at sign-off, with the macro power shown per instance. The rebuilt slice gives 41.0 mW and passes its 0.7% share of IR drop on both rails, after the first routed slice had dropped 1.01% (VDD) and 1.14% (VSS) and the core grid's M5 pitch was halved.
-     - passes at both levels: the top's run gives 186.5 mW with the slices and drops 2.12% (VDD) and 2.27% (VSS) against its 2.3%
+     - passes at both levels: on the clean build (run record Closure pass 2) the top gives 192.4 mW with the slices and drops 2.13% (VDD) and 2.29% (VSS) against its 2.3%
    * - DR-8
      - Over the port banks the macros block M1 to M4 and M5 runs north and south, so M6 alone carries about 765 east-west wires between groups 0 and 1. Stock straps leave about 1,150 tracks, and a global-route reduction of a quarter leaves about 860.
      - minor
