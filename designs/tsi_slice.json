@@ -54,7 +54,9 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=isolation",
+      "+test=reset_after_write"
     ]
   },
   "macros": [

@@ -73,7 +73,9 @@
       "+test=grain",
       "+test=axi",
       "+test=reset_alone",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=isolation",
+      "+test=reset_after_write"
     ]
   },
   "macros": [

@@ -188,6 +188,23 @@ module tsi_tb;
   bit axi_abort;
   bit irq_check_on;
 
+  // response times
+  localparam int LOCAL_RESPONSE = 4;
+  localparam int SLICE_RESPONSE = 10;
+  longint response_due;
+  bit response_held;
+  longint response_cut;
+  bit response_seen;
+  longint core_low_since;
+  longint last_swap_edge;
+  bit active_last;
+  int responses_local;
+  int responses_slice;
+  int responses_held;
+  int responses_cut;
+  int held_low;
+  int held_high;
+
   // figures
   longint last_strobe_cycle;
   bit previous_start [STREAMS];
@@ -203,6 +220,7 @@ module tsi_tb;
   bit trace;
   int access_cycles;
   bit grain_written [N];
+  int bad_words [PORTS];
 
   // clk and axi_clk, rising edges aligned
 
@@ -278,6 +296,19 @@ module tsi_tb;
     last_response_cycle = -1;
     axi_abort = 0;
     irq_check_on = 1;
+    response_due = -1;
+    response_held = 0;
+    response_cut = -1;
+    response_seen = 0;
+    core_low_since = -1;
+    last_swap_edge = -1000;
+    active_last = 0;
+    responses_local = 0;
+    responses_slice = 0;
+    responses_held = 0;
+    responses_cut = 0;
+    held_low = 1000;
+    held_high = -1;
     last_strobe_cycle = -100000;
     latency_low = 1000;
     latency_high = -1;
@@ -291,9 +322,11 @@ module tsi_tb;
     access_cycles = 16;
     for (int e = 0; e < STREAMS; e++)
       previous_start[e] = 0;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      bad_words[p] = 0;
       for (int j = 0; j < N; j++)
         delivered[p][j] = 0;
+    end
     model = new();
   end
 
@@ -311,6 +344,13 @@ module tsi_tb;
     model.clock();
     if (round_start && rst_n)
       last_strobe_cycle = cycle;
+    if (model.active != active_last && model.running)
+      last_swap_edge = cycle;
+    active_last = model.active;
+    if (rst_n)
+      core_low_since = -1;
+    else if (core_low_since < 0)
+      core_low_since = cycle;
     check_egress();
     if (cycle % 2 == 0)
       axi_edge();
@@ -323,6 +363,7 @@ module tsi_tb;
     axi_sample.rdata = s_axi_rdata;
     axi_sample.rresp = s_axi_rresp;
     axi_sample.irq = irq;
+    check_response_time();
     drive_ingress();
     drive_calendar();
     if (cycle >= cycle_limit) begin
@@ -364,6 +405,8 @@ module tsi_tb;
             model.out_position, model.out_data[e], kind_name(model.out_kind[e]), model.out_port[e], model.out_word[e], egr_data[e]));
         else if (model.out_kind[e] == OUT_DATA)
           delivered[model.out_port[e]][model.out_word[e]] = 1;
+        else if (model.out_kind[e] == OUT_BAD)
+          bad_words[model.out_port[e]]++;
       end else if (egr_start[e] !== 1'b0) begin
         bench_fail(cycle, $sformatf("egr%0d_start high while egr%0d_valid is low", e, e));
       end
@@ -520,6 +563,7 @@ module tsi_tb;
         access_strobe = s_axi_wstrb;
         access_accept = cycle;
         model.access_begin(decode(s_axi_awaddr), 1, s_axi_wdata, s_axi_wstrb);
+        response_begin();
         if (trace)
           $display("trace cycle %0d: write %04h %08h strobe %04b accepted", cycle, s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
         write_accepted = 1;
@@ -536,6 +580,7 @@ module tsi_tb;
         access_strobe = '0;
         access_accept = cycle;
         model.access_begin(decode(s_axi_araddr), 0, '0, '0);
+        response_begin();
         if (trace)
           $display("trace cycle %0d: read %04h accepted", cycle, s_axi_araddr);
         read_accepted = 1;
@@ -554,6 +599,85 @@ module tsi_tb;
     axi_low_last = reset_now;
     axi_in_last = in_now;
     axi_before_last = out;
+  endfunction
+
+  // response time, counted in clk cycles from the edge that completes the address handshake to the edge after which the response valid is high
+
+  function automatic void response_begin();
+    reg_t r;
+    bit slice_access;
+    r = decode(access_address);
+    slice_access = access_response(r, access_write, access_strobe) == RESP_OKAY
+      && (r.kind == REG_MAP || r.kind == REG_GRAIN || r.kind == REG_CONFLICTS || (r.kind == REG_LAST_CONFLICT && !access_write));
+    response_due = access_accept + (slice_access ? SLICE_RESPONSE : LOCAL_RESPONSE);
+    // SWAP.SWAP stays up two cycles after the position 0 of the swap, so a map access up to then may still be held
+    response_held = r.kind == REG_MAP && slice_access && (model.swap_pending || access_accept - last_swap_edge < 2);
+    response_cut = -1;
+    if (core_low_since >= 0 && core_low_since >= access_accept - 2)
+      response_cut = core_low_since + 3;
+    response_seen = 0;
+  endfunction
+
+  // a held map access counts as cut off only if no swap released it before the core reset
+  function automatic bit response_cut_off();
+    if (response_cut < 0)
+      return 0;
+    if (response_held)
+      return last_swap_edge < access_accept - 1;
+    return response_cut < response_due;
+  endfunction
+
+  function automatic string access_text();
+    if (access_write)
+      return {"write to ", reg_name(decode(access_address))};
+    return {"read of ", reg_name(decode(access_address))};
+  endfunction
+
+  function automatic void check_response_time();
+    bit valid;
+    logic [1:0] response;
+    logic [1:0] expected;
+    int elapsed;
+    if (!access_open || response_seen)
+      return;
+    if (!rst_n && response_cut < 0 && core_low_since >= access_accept - 2)
+      response_cut = core_low_since + 3;
+    valid = access_write ? s_axi_bvalid : s_axi_rvalid;
+    response = access_write ? s_axi_bresp : s_axi_rresp;
+    elapsed = int'(cycle - access_accept);
+    if (valid !== 1'b1)
+      return;
+    response_seen = 1;
+    if (response_cut_off()) begin
+      responses_cut++;
+      if (response !== RESP_SLVERR)
+        bench_fail(cycle, $sformatf("%s cut off by rst_n (core cleared at cycle %0d) answered %02b, expected SLVERR", access_text(),
+          response_cut, response));
+      return;
+    end
+    if (response_cut >= 0 && response_held)
+      return;
+    expected = access_response(decode(access_address), access_write, access_strobe);
+    if (response !== expected)
+      bench_fail(cycle, $sformatf("%s answered %02b, expected %02b", access_text(), response, expected));
+    if (response_held) begin
+      responses_held++;
+      if (elapsed < held_low)
+        held_low = elapsed;
+      if (elapsed > held_high)
+        held_high = elapsed;
+      if (elapsed < SLICE_RESPONSE || elapsed > SLICE_RESPONSE + N)
+        bench_fail(cycle, $sformatf("response to the map access held by a swap rose %0d cycles after its address handshake, expected %0d to %0d",
+          elapsed, SLICE_RESPONSE, SLICE_RESPONSE + N));
+    end else begin
+      if (response_due - access_accept == SLICE_RESPONSE)
+        responses_slice++;
+      else
+        responses_local++;
+      if (cycle != response_due)
+        bench_fail(cycle, $sformatf("response to the %s rose %0d cycles after its address handshake, expected %0d", access_text(), elapsed,
+          int'(response_due - access_accept)));
+    end
   endfunction
 
   // ingress payload is random, with the port, round and word in the low 16 bits for tracing
@@ -1276,6 +1400,13 @@ module tsi_tb;
     start_calendar();
     align_ports(8, 20, 33, 50);
     wait_rounds(3);
+
+    // map reads held by swaps requested at several distances from the boundary, with both maps alike
+    for (int k = 0; k < SLICES; k++) begin
+      wait_position(30 + 60 * k);
+      reg_write(ADDR_SWAP, 32'h1);
+      expect_read(map_address(k, positions[2 * k]), swap_entry_a(k, positions[2 * k]), "MAP read held by a swap");
+    end
 
     // connections B in mid-traffic
     foreach (positions[i])
@@ -2027,6 +2158,80 @@ module tsi_tb;
     end
   endtask
 
+  // every calendar reads every port, and one port at a time loses lock
+  task automatic run_isolation();
+    int positions [32];
+    int kinds [] = '{FAULT_GAP, FAULT_EXTRA_START, FAULT_NO_START, FAULT_GAP};
+    int words [] = '{100, 150, 0, 3};
+    logic [31:0] value;
+    cycle_limit = 12000;
+    power_up();
+    for (int k = 0; k < 32; k++)
+      positions[k] = 8 * k + k % 4;
+    connect_stopped(positions, GRAIN_NORMAL, GRAIN_NORMAL);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF0);
+    start_calendar();
+    align_ports(10, 25, 40, 55);
+    wait_rounds(3);
+    reg_write(ADDR_IRQ_STATUS, 32'hFF);
+
+    // with a lead of 55, the gap at word 3 of port 3 comes while its complete round is still being read
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++)
+        bad_words[q] = 0;
+      inject_fault(p, kinds[p], words[p]);
+      wait_rounds(3);
+      for (int q = 0; q < PORTS; q++)
+        if ((bad_words[q] != 0) != (q == p))
+          bench_fail(cycle, $sformatf("bench: a fault on port %0d left %0d AIS words of port %0d", p, bad_words[q], q));
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (value[7:4] != 4'(1 << p))
+        bench_fail(cycle, $sformatf("IRQ_STATUS.LOCK_LOST %04b after a fault on port %0d alone", value[7:4], p));
+      for (int q = 0; q < PORTS; q++)
+        reg_read(ADDR_ALIGN_STATUS + 16'(4 * q), value);
+      reg_write(ADDR_IRQ_STATUS, 32'hF0);
+    end
+  endtask
+
+  // a core reset right after the last configuration write to each slice clears the grains and keeps the maps
+  task automatic run_reset_after_write();
+    int positions [] = '{3, 66, 129, 252};
+    int gaps [] = '{0, 5, 200};
+    logic [31:0] value;
+    cycle_limit = 12000;
+    power_up();
+    connect_stopped(positions, GRAIN_IDLE, GRAIN_IDLE);
+    start_calendar();
+    align_ports(12, 24, 36, 48);
+    wait_rounds(2);
+
+    foreach (gaps[i]) begin
+      for (int s = 0; s < SLICES; s++)
+        write_grain(s, positions[(s + i) % 4], GRAIN_NORMAL, GRAIN_AIS);
+      wait_cycles(gaps[i]);
+      core_reset_pulse(16);
+      wait_core_running();
+      start_calendar();
+      align_ports(12, 24, 36, 48);
+      wait_rounds(3);
+      for (int s = 0; s < SLICES; s++)
+        expect_read(grain_address(s, positions[(s + i) % 4]), 32'h0, "GRAIN written last before rst_n");
+    end
+
+    // a map write last, kept through the core reset, which makes map 0 active
+    reg_read(ADDR_SWAP, value);
+    for (int s = 0; s < SLICES; s++)
+      reg_write(map_address(s, 9), entry_word(s, 90 + s, 3 - s, 190 + s));
+    core_reset_pulse(16);
+    wait_core_running();
+    if (value[8]) begin
+      reg_write(ADDR_SWAP, 32'h1);
+      wait_swap_done();
+    end
+    for (int s = 0; s < SLICES; s++)
+      expect_read(map_address(s, 9), entry_word(s, 90 + s, 3 - s, 190 + s), "MAP written last before rst_n");
+  endtask
+
   initial begin
     @(cycle_done);
     if (!$value$plusargs("test=%s", test_name))
@@ -2041,11 +2246,17 @@ module tsi_tb;
       "axi": run_axi();
       "reset_alone": run_reset_alone();
       "reset_together": run_reset_together();
+      "isolation": run_isolation();
+      "reset_after_write": run_reset_after_write();
       default: bench_fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(16);
     if (access_open)
       bench_fail(cycle, $sformatf("the access to %04h is still open at the end", access_address));
+    $display("note: response times checked: %0d top accesses at %0d cycles, %0d slice accesses at %0d, %0d cut off by rst_n", responses_local,
+      LOCAL_RESPONSE, responses_slice, SLICE_RESPONSE, responses_cut);
+    if (responses_held > 0)
+      $display("note: %0d map accesses held by a swap, answered after %0d to %0d cycles", responses_held, held_low, held_high);
     $display("FIGURE cycles %0d", cycle);
     if (fail_count == 0)
       $display("BENCH PASS");
