@@ -468,3 +468,65 @@ Test
 ----
 
 The block has full scan. The resets are synchronous, so no reset bypass is needed. Each slice has eight chains. Top chain k (0 to 7) runs from ``scan_in[k]`` on the south edge north through its share of the top's ``clk`` registers, taken row by row up the west strip, then through chain k of slices 0, 1, 2 and 3 from north to south, and ends at ``scan_out[k]`` beside slice 3. No hop of a chain crosses the die, which a first order through the slices first did (400 um from the south pins to slice 0, against the 470 ps scan budget of function mode). Chain 8 holds the ``axi_clk`` registers alone, so no chain changes clock. Shift runs at 100 MHz with both clocks at 10 ns, as given in Clocks and modes.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix found after tape-out can be made by changing metal and via masks only. The spares stand in clusters of ten cells with their own tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Typical use
+   * - ``INVx2``
+     - 2
+     - inverting a signal or an enable
+   * - ``BUFx2``
+     - 1
+     - a repeater or a small delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating a condition
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-input select or a sum of two products
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - a new state bit or a pipeline stage
+
+The slice has 29 clusters (290 spares) and the top 24 (240 spares), about 1.75% of each level's routed cells. The clusters are spread over the standard-cell rows of each region below in proportion to the cells that global placement puts there, with at least two a region, on a regular grid over the rows that the macros leave free, so that they are densest where the logic is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Extent
+   * - slice
+     - ``input``
+     - the input strip, west of the group of port 0
+   * - slice
+     - ``group0`` to ``group3``
+     - the rows between the macro columns of each port-bank group
+   * - slice
+     - ``read``
+     - the read strip, east of the map column
+   * - top
+     - ``registers``
+     - the south end of the west strip, 60 x 30 um, beside the register file and the AXI slave
+   * - top
+     - ``strip0`` to ``strip3``
+     - the west strip beside each slice, to the middle of the channels above and below it
+
+The spares are inserted after global placement and legalized with the logic. Every input of a spare gate, and the D, SI and SE inputs of a spare flop, are tied low through ``TIELOx1`` cells, at most eight inputs to a tie cell. Outputs are left unconnected. The spare gates, their tie cells and the tie nets are dont_touch, so that no repair resizes or removes them. The spare flops are not dont_touch, because the clock tree builder must connect their clock pins. Their tie nets are dont_touch, and no step of the flow removes a register.
+
+A spare flop's clock pin is on ``clk`` when the tree is built, so the tree takes it as a sink of the branch in which it lies. It ends on an ungated leaf of the ``clk`` register tree, never behind a clock gate, on an SRAM's early branch, on a slice-pin chain or on ``axi_clk``, and a spare flop taken into use is balanced with the registers around it. The spare flops are outside the scan chains. A flop that is taken into use later would otherwise have to keep its place in a chain, and a change of its D input would also have to keep the shift path. The chain lengths given in Test do not count them.
+
+A metal-only change connects a spare's inputs to the new signals in place of its tie net and its output to the new load. Both are done with new wires and vias from M1 up, and the spare and its tie cell stay in place, the tie cell with fewer loads or none. A register made from a spare flop keeps SE and SI tied and is therefore not scanned. The changed netlist is compared with the changed RTL by formal equivalence, and timing is signed off again on the new extraction.
+
+The spares are named ``spare_<region>_<cluster>_<index>`` and their tie cells ``spare_tie_<region>_<cluster>_<index>``. The floorplan check finds them by that name and reports their count and mix in each region of a database. It fails on a spare gate with a connected output or an input that is not on a tie cell, on a spare flop whose SE is not tied low or whose clock leaf also clocks a macro or block, clocks no register of the design, or passes anything other than buffers and inverters on its way to the ``clk`` port, and on a region without spares. The scan chain check leaves the spare flops out.

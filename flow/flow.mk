@@ -1,6 +1,6 @@
 TSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export TSI_ROOT FLOW_HOME NUM_CORES
 
 PLATFORM_COPY := $(TSI_ROOT)/build/platform
@@ -130,6 +130,13 @@ include $(TSI_ROOT)/flow/$(LEVEL)/config.mk
 include $(PLATFORM_DIR)/config.mk
 
 B := $(TSI_ROOT)/build/$(LEVEL)
+
+# a spare cluster of either level, its inputs tied low
+export SPARE_CELL_MIX ?= INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_L
+export SPARE_TIE_PIN ?= L
+export SPARE_TIE_FANOUT ?= 8
 ORFS_RESULTS := $(B)/orfs/results/asap7/$(DESIGN_NAME)/base
 export LEVEL_DIR := $(B)
 export FLOW_SCRIPTS := $(TSI_ROOT)/flow/scripts
@@ -142,9 +149,10 @@ SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIER
   SYNTH_BLACKBOXES CORNER ASAP7_USE_VT ADDER_MAP_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS
 FLOORPLAN_VARS := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN_Y MACRO_HALO CHANNEL_WIDTH INPUT_STRIP_WIDTH \
   READ_STRIP_MIN_WIDTH PAGE_MACRO_REGEXP DIE_WIDTH DIE_HEIGHT SLICE_CHANNEL EAST_MARGIN ALIGNER_X ALIGNER_MACRO_REGEXP
-PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M5_CORE_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_MESH_PITCH
+PDN_VARS := SUPPLY_PIN_LAYER PDN_M5_PITCH PDN_M5_CORE_PITCH PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_M7_SLICE_PITCH PDN_MESH_PITCH
 GLOBAL_VARS := SUPPLY_PIN_LAYER PLACE_DENSITY GPL_ROUTABILITY_DRIVEN M6_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ZONE_CELLS ZONE_BOXES ZONE_MASTERS SCAN_DOMAINS SCAN_BLOCK_MASTER
-PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT MAX_WIRE_LENGTH
+SPARE_VARS := SPARE_REGIONS SPARE_CLUSTERS SPARE_REGION_MINIMUM SPARE_CELL_MIX SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT MACRO_HALO
+PLACE_VARS := SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT MAX_WIRE_LENGTH $(SPARE_VARS)
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_OTHER_CLOCKS CLOCK_ZONES CLOCK_ZONE_SPAN CLOCK_FEED \
   CLOCK_BALANCE_CORNER CLOCK_BRANCH_EARLY CLOCK_REPEATER CLOCK_BLOCK_REPEATERS CLOCK_CHAIN_BUFFER CLOCK_CHAIN_LAST \
   CLOCK_CHAIN_STEP CLOCK_CHAIN_PASSES CLOCK_CHAIN_TOLERANCE BLOCK_INSERTION_DELAY SRAM_CLOCK_OFFSET \
@@ -154,6 +162,7 @@ ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARG
   HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED MAX_WIRE_LENGTH HOLD_CELLS
 # a level's own ECO steps and the settings that they read, named in its config.mk
 export ECO_LEVEL_TCL ?=
+export ECO_GUARD_TCL ?=
 ECO_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER M6_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT DETAILED_ROUTE_END_ITERATION ROUTE_SEED ECO_ROUNDS ECO_SLEW_MARGIN ECO_CLOCK_GATE_SLEW CLOCK_REPEATER \
   ECO_PORT_SKEW CLOCK_CHAIN_BUFFER ECO_NEIGHBOURS MAX_WIRE_LENGTH HOLD_CELLS ECO_MAX_SLEW ECO_WIRE_REPEATER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP_ROOM ECO_SETUP_LADDER $(ECO_LEVEL_VARS)
@@ -222,7 +231,7 @@ $(B)/4_1_global.odb: $(B)/4_1_global.stamp
 
 # repair and detailed placement
 $(B)/4_place.stamp: $(B)/4_1_global.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/place.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(PLACE_VARS)))
+	$(call stamp,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/spares.tcl $(COMMON_TCL) $(SDC_FILE),$(call values,$(PLACE_VARS)))
 
 $(B)/4_place.odb: $(B)/4_place.stamp
 	$(call OPENROAD_RUN,$(FLOW_SCRIPTS)/place.tcl,4_place)
@@ -275,21 +284,10 @@ $(B)/7_route.odb: $(B)/7_route.stamp
 
 # slew, setup and hold repaired on extracted parasitics, in rounds, with only the touched nets routed again
 $(B)/8_eco.stamp: $(B)/7_route.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE) $(ECO_LEVEL_TCL),$(call values,$(ECO_VARS)))
+	$(call stamp,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_rounds.sh $(FLOW_SCRIPTS)/corners.tcl $(COMMON_TCL) $(SDC_FILE) $(ECO_LEVEL_TCL) $(ECO_GUARD_TCL),$(call values,$(ECO_VARS)))
 
 $(B)/8_eco.odb: $(B)/8_eco.stamp
-	@cp $(B)/7_route.odb $(B)/8_eco_work.odb
-	@for round in $$(seq 0 $(ECO_ROUNDS)); do \
-	  for step in measure repair; do \
-	    if [ $$step = repair ] && { [ $$round -eq $(ECO_ROUNDS) ] || grep -qxE 'clean|stalled' $(B)/8_eco.status; }; then break 2; fi; \
-	    echo "openroad eco.tcl -> $(B)/logs/8_eco_$${step}_$$round.log"; \
-	    ECO_STEP=$$step ECO_ROUND=$$round openroad -no_init -threads $(NUM_CORES) -exit \
-	      -log $(B)/logs/8_eco_$${step}_$$round.log $(FLOW_SCRIPTS)/eco.tcl > $(B)/logs/8_eco_$${step}_$$round.out 2>&1 || \
-	      { tail -20 $(B)/logs/8_eco_$${step}_$$round.out; mv -f $(B)/8_eco_work.odb $(B)/8_eco_failed.odb; echo "stage 8_eco failed"; exit 1; }; \
-	  done; \
-	done
-	@tail -1 $(B)/8_eco.status
-	@mv -f $(B)/8_eco_work.odb $@
+	@bash $(FLOW_SCRIPTS)/eco_rounds.sh
 
 # fill, the final database, DEF, netlist and SPEF, then the stream and the clock report
 $(B)/final.stamp: $(B)/8_eco.odb FORCE

@@ -268,6 +268,141 @@ foreach net [$block getNets] {
 }
 verdict "routing layers up to $top_layer, supplies on $supply_layer" $layer_problems
 
+# spares: gates with every input on a tie cell and no load, flops off the chains with D, SI and SE tied
+# and the clock on an ungated leaf of the clk register tree, and spares in every region
+source $::env(FLOW_SCRIPTS)/spares.tcl
+set spares [spare_cells]
+set spare_names {}
+foreach inst $spares {
+  dict set spare_names [$inst getName] 1
+}
+set clock_port [$block findBTerm clk]
+set clock_root [expr {$clock_port eq "NULL" ? "NULL" : [$clock_port getNet]}]
+
+# a pin on a net that a tie cell of the given kind drives
+proc spare_tied {iterm {kind TIE*}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $kind [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the leaf that clocks a spare flop: it must clock a register that is not a spare and no macro or block,
+# and lead back through buffers and inverters alone to the clk port
+proc clock_leaf_problem {iterm root spare_names} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "no clock"
+  }
+  if {$net eq $root} {
+    set tree 0
+  } else {
+    set tree 1
+  }
+  set registers 0
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    set master [$inst getMaster]
+    if {[$other isOutputSignal]} continue
+    if {[$master isBlock]} {
+      if {$tree} {
+        return "leaf [$net getName] also clocks macro or block [$inst getName]"
+      }
+      continue
+    }
+    if {[string match SDFH* [$master getName]] && ![dict exists $spare_names [$inst getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    return "leaf [$net getName] clocks no register of the design"
+  }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $root} {
+      return ""
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "leaf [[$iterm getNet] getName] is not fed from the clk port"
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return "leaf [[$iterm getNet] getName] passes [[$driver getInst] getName] ([$master getName])"
+    }
+    set input NULL
+    foreach other [[$driver getInst] getITerms] {
+      if {[$other isInputSignal]} {
+        set input $other
+      }
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return "leaf [[$iterm getNet] getName] has an open buffer input"
+    }
+  }
+  return "leaf [[$iterm getNet] getName] is more than 64 stages from the clk port"
+}
+
+set spare_problems {}
+foreach inst $spares {
+  set name [$inst getName]
+  set flop [spare_is_flop $inst]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set pin [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial]} {
+        lappend spare_problems "$name/$pin is not on its supply"
+      }
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend spare_problems "$name/$pin is connected to [[$iterm getNet] getName]"
+      }
+    } elseif {$flop && $pin eq "CLK"} {
+      set problem [clock_leaf_problem $iterm $clock_root $spare_names]
+      if {$problem ne ""} {
+        lappend spare_problems "$name/CLK: $problem"
+      }
+    } elseif {$flop && $pin eq "SE"} {
+      if {![spare_tied $iterm TIELO*]} {
+        lappend spare_problems "$name/SE is not tied low"
+      }
+    } elseif {![spare_tied $iterm]} {
+      lappend spare_problems "$name/$pin is not tied"
+    }
+  }
+  if {!$flop && ![$inst isDoNotTouch]} {
+    lappend spare_problems "$name is not dont_touch"
+  }
+}
+set spare_lines [spare_report]
+foreach line $spare_lines {
+  puts "INFO $line"
+  if {[regexp {^region (\S+): 0 spares} $line -> region] && $region ne "outside"} {
+    lappend spare_problems "region $region has no spares"
+  }
+  if {[regexp {^region outside: ([1-9][0-9]*) spares} $line -> count]} {
+    lappend spare_problems "$count spares outside every region"
+  }
+}
+if {[llength $spares] == 0} {
+  lappend spare_problems "no spare cells"
+}
+verdict "[llength $spares] spare cells in [llength [spare_regions]] regions, inputs tied, outputs open, flops on clk leaves" $spare_problems
+
 # chains: from each scan input through buffers, flops and blocks to its scan output
 proc next_links {net} {
   set found {}
@@ -298,7 +433,7 @@ proc next_links {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $spare_names [$inst getName]]} {
     dict set flops [$inst getName] 0
   }
 }
@@ -333,6 +468,10 @@ for {set chain 0} {$chain < $expected} {incr chain} {
       break
     } elseif {$kind eq "flop"} {
       set name [$object getName]
+      if {![dict exists $flops $name]} {
+        lappend chain_problems "chain $chain passes spare flop $name"
+        break
+      }
       if {[dict get $flops $name]} {
         lappend chain_problems "$name is on two chains"
       }

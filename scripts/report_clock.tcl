@@ -2,7 +2,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 
 set stage $::env(CLOCK_REPORT_STAGE)
-load_corners $::env(LEVEL_DIR)/$stage.odb
+load_corners $::env(LEVEL_DIR)/$stage.odb {slow fast typical}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -24,7 +24,7 @@ if {$routed && ![file exists $spef]} {
   write_spef $spef
 }
 if {$routed} {
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     read_spef -corner $corner $spef
   }
 } else {
@@ -85,7 +85,7 @@ if {![dict exists $registers clk]} {
 }
 set insertion {}
 set means {}
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   dict for {clock pins} $registers {
     out ""
     out "$corner corner: arrival at register clock pins of $clock"

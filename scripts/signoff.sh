@@ -10,10 +10,20 @@ cd "$root"
 
 source "$root/scripts/steps.sh"
 
+# the top's ECO keeps a database whose slice clocks its guard found outside the limit, so the layout
+# goes on and this step fails on the guard's report
+block_clocks() {
+  cat "$root/build/tsi_top/reports/8_eco_guard.rpt" && grep -q '^PASS block clocks' "$root/build/tsi_top/reports/8_eco_guard.rpt"
+}
+
 step layout make NUM_CORES="$cores" layout
+step slice_clocks block_clocks
+step guard_case tests/cases/eco_guard/run.sh "$out/guard_case"
 step handoff make NUM_CORES="$cores" handoff
 step floorplan_slice env CHECK_ODB="$root/build/tsi_slice/final.odb" make NUM_CORES="$cores" slice-check
 step floorplan_top env CHECK_ODB="$root/build/tsi_top/final.odb" make NUM_CORES="$cores" top-check
+step spares_slice tests/cases/spares/run.sh tsi_slice "$out/spares_slice"
+step spares_top tests/cases/spares/run.sh tsi_top "$out/spares_top"
 step scan_slice tests/scan/run.sh tsi_slice final
 step scan_top tests/scan/run.sh tsi_top final
 step fourstate env OUT="$out/fourstate" tests/fourstate/run.sh

@@ -1,7 +1,9 @@
 # setup at the slow corner and hold at the fast one in one session; macros and blocks have a view for each
-proc read_corners {} {
-  define_corners slow fast
-  foreach corner {slow fast} kind {SS FF} set {WC BC} {
+proc read_corners {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kind [dict get {slow SS fast FF typical TT} $corner]
+    set set [dict get {SS WC FF BC TT TC} $kind]
     set views [string map [list _SS.lib _$kind.lib] $::env(ADDITIONAL_LIBS)]
     foreach lib [concat $::env(${set}_NLDM_LIB_FILES) $views] {
       read_liberty -corner $corner $lib
@@ -10,8 +12,8 @@ proc read_corners {} {
   }
 }
 
-proc load_corners {odb} {
-  read_corners
+proc load_corners {odb {corners {slow fast}}} {
+  read_corners $corners
   read_db $odb
   read_constraints
 }

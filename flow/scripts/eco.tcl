@@ -303,8 +303,8 @@ proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# each round is two sessions: one extracts and measures, and one repairs and routes a database that no
-# extraction has touched, since extraction drops the router's patches and the router then starts over
+# each round is three sessions: one extracts and measures, one repairs a database that no extraction has
+# touched, since extraction drops the router's patches and the router then starts over, and one routes
 set step $::env(ECO_STEP)
 set round $::env(ECO_ROUND)
 load_corners $folder/8_eco_work.odb
@@ -474,17 +474,10 @@ dict for {name signature} $cells_after {
   }
 }
 utl::info FLW 89 "round $round: $neighbours nets beside new and moved cells routed again"
+
+# the incremental global route takes the detailed wires of every net when it ends (none of 16,145 were
+# left on the slice), so the router routes the whole block again in each round; kept wires (detached around
+# the global route) left a register pin of the input strip without an access point (DRT-1231) in two trials
 global_route -end_incremental
 utl::info FLW 91 "round $round: [expr {[llength [dict keys [cell_signatures]]] - [llength [dict keys $cells_before]]}] cells added, $changed nets routed again"
-detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $folder/8_eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(ROUTE_SEED) -verbose 1
 save_stage 8_eco_work
-
-set violations [detailed_route_num_drvs]
-utl::info FLW 92 "round $round: $violations router violations"
-if {[check_antennas -report_file $reports/8_eco_antennas.rpt] > 0} {
-  utl::error FLW 93 "antenna violations after the ECO"
-}
-if {$violations > 0} {
-  utl::error FLW 94 "$violations router violations remain after the ECO, see $reports/8_eco_drc.rpt"
-}

@@ -25,9 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: M7 straps over each one reach its M6 supply pins
+# slices: M7 straps over each one reach its M6 supply pins; each slice draws about 60 mA through them,
+# and at the core's M7 pitch the slices' pins were the worst nodes of both rails, VSS the worse
 define_pdn_grid -name slice -macro -cells tsi_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_SLICE_PITCH) -offset 2.0
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 

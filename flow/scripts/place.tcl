@@ -3,6 +3,14 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 load_stage $::env(LEVEL_DIR)/4_1_global.odb
 
 set_routing
+
+# spare clusters join the logic ahead of its legalization
+source $::env(FLOW_SCRIPTS)/spares.tcl
+insert_spares
+foreach line [spare_report] {
+  utl::info FLW 125 $line
+}
+
 estimate_parasitics -placement
 
 # electrical repair, then setup

@@ -58,6 +58,12 @@ export ZONE_CELLS = \
   {u_bank0/*} {u_bank1/*} {u_bank2/*} {u_bank3/*} \
   {u_read/egress_* u_read/read_data_6* u_map* u_grain/g_position*}
 export SETUP_SLACK_MARGIN = 0
+
+# spare clusters for metal-only changes, about 1.75% of the routed cells, more where the logic is
+export SPARE_REGIONS = {input west u_bank0/*} {group0 over u_bank0/*} {group1 over u_bank1/*} {group2 over u_bank2/*} \
+  {group3 over u_bank3/*} {read east u_map*}
+export SPARE_CLUSTERS = 29
+export SPARE_REGION_MINIMUM = 2
 # a 130 um wire from a 16x buffer to a port register reached 397 ps of slew on extracted parasitics, where
 # the estimates had it within the limit
 export MAX_WIRE_LENGTH = 100

@@ -53,7 +53,10 @@ export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
 export PDN_M6_OFFSET = 2.0
 export PDN_M7_PITCH = 10.8
-export PDN_MESH_PITCH = 21.6
+# each slice draws about 60 mA from M8 through its M7 straps; at 10.8 um on both, with the mesh at 21.6, the
+# slices' pins dropped most (2.09% VDD, 2.26% VSS in a psm run of the placed top), at 5.4 and 10.8 1.13% and 1.00%
+export PDN_M7_SLICE_PITCH = 5.4
+export PDN_MESH_PITCH = 10.8
 
 # scan: chains 0 to 7 climb through the top's own clk registers, then run through slices 0 to 3; chain 8 is axi_clk alone
 export SCAN_DOMAINS = clk 8 axi_clk 1
@@ -71,6 +74,13 @@ export ZONE_CELLS = {u_registers* u_axi* u_calendar*} {u_config_stage0*} {u_conf
 # with the stages against the slice edge, the first routed top kept four shorts at a slice pin beside a strap end
 export ZONE_BOXES = {0 2.16 60 14.5} {west_of u_slice0 10 4} {west_of u_slice1 10 4} {west_of u_slice2 10 4} {west_of u_slice3 10 4}
 export SETUP_SLACK_MARGIN = 0
+
+# spare clusters for metal-only changes, about 1.75% of the routed cells, in the west strip beside each
+# slice and beside the register file at the south end
+export SPARE_REGIONS = {registers box 0 0 60 30} {strip0 beside u_slice0 5.4} {strip1 beside u_slice1 5.4} \
+  {strip2 beside u_slice2 5.4} {strip3 beside u_slice3 5.4}
+export SPARE_CLUSTERS = 24
+export SPARE_REGION_MINIMUM = 2
 # long wires in the strip are repeated before extraction finds their slew
 export MAX_WIRE_LENGTH = 100
 
@@ -112,6 +122,7 @@ export BLOCK_INSERTION_DELAY = tsi_slice $(shell awk '$$1 == "insertion" && $$2 
 # the slice pins are set at the mean of their offsets at both corners, and are fed by chains of the small
 # buffers that pad the top's own branches, so that both slow down alike from the fast corner to the slow
 export BLOCK_INSERTION_SLOW = tsi_slice $(shell awk '$$1 == "insertion" && $$2 == "slow" {print $$3}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
+export BLOCK_INSERTION_TYPICAL = tsi_slice $(shell awk '$$1 == "insertion" && $$2 == "typical" {print $$3}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
 export CLOCK_BLOCK_REPEATER = BUFx4_ASAP7_75t_L
 # the ingress inputs have no minimum delay from the mean arrival, so their hold buffers go past the stock cap
 export HOLD_BUFFER_PERCENT = 40
@@ -140,7 +151,12 @@ export ECO_BLOCK_CLOCK_TARGET = 10
 export ECO_BLOCK_CLOCK_TOLERANCE = 8
 export ECO_BLOCK_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export ECO_LEVEL_TCL = $(TSI_ROOT)/flow/scripts/eco_blocks.tcl
-ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TARGET ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW
+# after the last round the slices' registers must sit within 30 ps of the top's at SS, FF and TT, less
+# this margin for what the abstracts' insertion delays leave out against flat timing
+export ECO_GUARD_TCL = $(TSI_ROOT)/flow/scripts/eco_guard.tcl
+export ECO_BLOCK_CLOCK_MARGIN = 5
+ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TARGET ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW \
+  BLOCK_INSERTION_TYPICAL ECO_BLOCK_CLOCK_MARGIN
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320
