@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, and DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild, DR-29 to DR-34 in the hand-off of release 1.0 as its integrator would read it, and DR-35 to DR-39 in a review of the plan for release 1.1. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - A pin-skew limit of 30 ps is added to the setup and hold uncertainty between the two clocks in both directions, and the integration notes state the limit.
      - the inter-clock uncertainty in the func and shift constraints of the top (hold 38 ps in both modes, setup 86.6 and 58.3 ps in func and 330 ps in shift), and sign-off timing of the top at FF
-     - in the constraints; the top's whole sign-off timed them at FF, and its hold misses (signoff/pending) are open
+     - passes: the top's sign-off times the paths between the clocks with this uncertainty, and its hold check passes at FF (+5.76 ps in release 1.0, run record Closure pass 2); signoff/pending holds no hold miss
    * - DR-13
      - The AXI side sees ``rst_n`` later than the core does, so the slave could accept an address after the core had entered reset.
      - serious
@@ -181,3 +181,69 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - The top's ``[[inserted]]`` entry holds ``u_slice0/scan_in`` at 0 with ``scan_en`` in the functional comparison: those inputs reach only the slice's scan data pins, which ``scan_en = 0`` leaves unselected, and the slice's own sign-off compares it with ``scan_en = 0``. The chain order is tested by the shift simulation through every chain.
      - the top's equiv and rtl checks at sign-off; tests/scan/run.sh on the final netlists
      - passes: the top's rtl and equiv checks pass at sign-off of the clean build, and the shift simulation passes all nine top chains
+   * - DR-29
+     - Neither level held spare cells, so a logic fix found after tape-out would have needed every mask again.
+     - serious
+     - Spare clusters at both levels (specification, Spare cells): 29 in the slice and 24 at the top, ten spares each, inputs on tie cells, outputs open, gates dont_touch, the flops on ungated ``clk`` leaves and off the scan chains, spread over each level's regions in proportion to its logic.
+     - the floorplan check on the final databases, which reports the spares by region and fails on a connected output, an untied input or supply, a flop off an ungated leaf or a region without spares; its spoiled cases in tests/cases/spares (make signoff steps spares_slice and spares_top)
+     - SPARES_STATUS
+   * - DR-30
+     - Five mutants survived without a better test: slice ``config_request_1`` stuck at 1 and ``run_4`` stuck at 1, top ``port_4[2]`` stuck at 1, the register file's ``abandoned`` flag and ``page_3`` inverted.
+     - moderate
+     - Runs ``isolation`` (every calendar reads every port while one port at a time loses lock) and ``reset_after_write`` (a grain write is the last access before a core reset) kill the first and third. ``run_4`` and ``page_3`` change no output where the slice is used, and ``abandoned`` only delays a ready that the interface bounds from below; the reasons are in tb/mutants.rst.
+     - sign-off mutants of both levels
+     - two killed (slice 29 of 30 and 20 of 20, top 29 of 30 and 19 of 20 in the function runs with the new tests); the other three stand, with their reasons
+   * - DR-31
+     - The testbench did not check the response times that Interface, section AXI4-Lite slave, gives, so a slave that answered a cycle late passed.
+     - moderate
+     - Every access that no reset cuts off is timed from its address handshake to its response: 4 ``clk`` cycles for the top's own registers, 10 for a slice, up to one calendar round more for a map access behind a pending swap. An access cut off by a reset is checked against Interface, section Resets (DR-37).
+     - the bench check of both levels; the check was seen failing on a copy of the slave with one more register stage (tb/mutants.rst)
+     - passes
+   * - DR-32
+     - An ECO round that changed 16 cells routed the whole slice: 73 and 75 minutes a round at 4 threads, with 3,744 markers after the router's first iteration, as many as the slice's first route.
+     - serious
+     - Cause: ``global_route -end_incremental`` takes the detailed wires of every net when it ends (16,145 wires before it, none after, in a probe of round 0), so the router starts from nothing. Keeping the wires (set aside around the global route) left the router without an access point on a register pin of the input strip (DRT-1231), and holding the routed nets as special wiring crashed the router as it wrote the access points back. The stage keeps the full route for now, at 8 threads and with the router in a session of its own.
+     - the ECO logs of both levels (round times printed by flow/scripts/eco_rounds.sh)
+     - ECO_STATUS
+   * - DR-33
+     - The Makefile built at 4 threads, the release at 8, and the routers' results differ with the thread count: at 4 threads the top's first ECO measure read setup +1.6 ps and hold +0.7 ps, against +34.8 and +2.6 ps in the release build, and a release needed five invocations of ``make signoff``.
+     - serious
+     - The Makefile's default is 8 threads, the count that the release is built at (``NUM_CORES ?= 8`` in flow/flow.mk and in scripts/signoff.sh).
+     - one uninterrupted ``make signoff`` from a clean clone at 8 threads
+     - open: the uninterrupted build was not run in this pass
+   * - DR-34
+     - The top's VSS drop was 2.29% against its 2.3% share, with no margin for the budgeted SRAM power.
+     - moderate
+     - The worst node of each rail is a slice's supply connection: each slice draws about 60 mA from the M8/M9 mesh through the top's M7 straps over it to its M6 pins. The slices' M7 straps are at 5.4 um (10.8 before) and the M8/M9 mesh at 10.8 um (21.6). In OpenROAD's analysis of the placed top with the slices at 41.4 mW, this took the drop from 2.09% VDD and 2.26% VSS to 1.13% and 1.00%; the slice straps alone gave 1.65% on both rails, the mesh alone 1.45% and 1.57%.
+     - sign-off ir of the top
+     - IR_STATUS
+   * - DR-35
+     - The top's ECO fitted the slice-pin clock chains on estimated wires with no guard of its own: slice 1 moved 41 ps between rounds, and only flat timing would have caught a last fit that missed. A guard on the fit's own tolerance would fail layouts inside the 30 ps limit (the slices sat about +7, -6, -5 and -17 ps in release 1.0) and leave no final database.
+     - serious
+     - After its last round the top's ECO measures each slice's registers against the top's on the last extraction at SS, FF and TT (flow/scripts/eco_guard.tcl), against 30 ps less a stated margin of 5 ps. On a miss it makes one more fit, route and repair round; if a slice is still outside, the database is kept, the figures are written, and the make signoff step slice_clocks fails while the other steps run.
+     - the top's ECO guard report (build/tsi_top/reports/8_eco_guard.rpt), the make signoff step slice_clocks, and tests/cases/eco_guard, in which the guard fails with 0.1 ps of limit left; flat timing
+     - GUARD_STATUS
+   * - DR-36
+     - A spare flip-flop clocked from the tree fails a check that wants every spare input tied, and the chain check wants every scan flop on a chain, so spare flops would fail one check or the other.
+     - serious
+     - Spare flops are scan flops off the chains with D and SI tied and SE tied low, clocked from an ungated ``clk`` leaf. The spare check tests that clock connection instead of a tie, and the chain check leaves out the flops that the spare query returns.
+     - the floorplan check on both final databases and its spoiled cases (a flop behind a clock gate, on a macro's clock net, on ``axi_clk``, SE tied high)
+     - SPARES_STATUS
+   * - DR-37
+     - A response-time check on every access fails the reset tests, where ``rst_n`` cuts off a slice read that Interface, section Resets, answers with SLVERR at no stated cycle, and ``axi_rst_n`` leaves no response at all.
+     - serious
+     - The cycle check covers the accesses that no reset cuts off. An access whose response would come after the core reset clears the core must be answered SLVERR, and one cut off by ``axi_rst_n`` must get no response.
+     - testbench runs reset_alone and reset_together with the check in
+     - passes
+   * - DR-38
+     - Closing the spares, the grid and the guard first and changing the ECO's routing afterwards would redo closure, with full builds of four to six hours each.
+     - serious
+     - The ECO's routing and the thread count were taken first, the top's grid was found on the placed top against fixed slice views, the spares were built by level builds that keep their stamps, and one clean build ends the release.
+     - the ECO round times before and after (DR-32)
+     - ORDER_STATUS
+   * - DR-39
+     - Release runs made before runs/signoff.csv is recorded from the new build fail the record check, since the spares change both levels' cell counts, area and power, as the top's did in release 1.0.
+     - minor
+     - runs/signoff.csv is recorded from the clean build's sign-off runs and committed by itself, then ``signoff run --release`` runs on the slice and then on the top, one at a time.
+     - both release runs
+     - open: the clean build and the release runs of release 1.1 were not made in this pass

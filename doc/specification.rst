@@ -529,4 +529,4 @@ A spare flop's clock pin is on ``clk`` when the tree is built, so the tree takes
 
 A metal-only change connects a spare's inputs to the new signals in place of its tie net and its output to the new load. Both are done with new wires and vias from M1 up, and the spare and its tie cell stay in place, the tie cell with fewer loads or none. A register made from a spare flop keeps SE and SI tied and is therefore not scanned. The changed netlist is compared with the changed RTL by formal equivalence, and timing is signed off again on the new extraction.
 
-The spares are named ``spare_<region>_<cluster>_<index>`` and their tie cells ``spare_tie_<region>_<cluster>_<index>``. The floorplan check finds them by that name and reports their count and mix in each region of a database. It fails on a spare gate with a connected output or an input that is not on a tie cell, on a spare flop whose SE is not tied low or whose clock leaf also clocks a macro or block, clocks no register of the design, or passes anything other than buffers and inverters on its way to the ``clk`` port, and on a region without spares. The scan chain check leaves the spare flops out.
+The spares are named ``spare_<region>_<cluster>_<index>`` and their tie cells ``spare_tie_<region>_<cluster>_<index>``. The floorplan check finds them by that name and reports their count and mix in each region of a database. It fails on a spare gate with a connected output, an input that is not on a tie cell or a supply pin off its rail, on a spare flop whose SE is not tied low or whose clock net is not a leaf of a register branch of the ``clk`` tree, and on a region without spares. A clock net fails when it drives a clock buffer, clocks a macro or block, or does not lead back to the ``clk`` port through buffers and inverters alone and through the root of a register branch. The tree builder may give the spare flops of a cluster a leaf of their own, which the branch balances like any other. The scan chain check leaves the spare flops out.

@@ -293,38 +293,34 @@ proc spare_tied {iterm {kind TIE*}} {
   return 0
 }
 
-# the leaf that clocks a spare flop: it must clock a register that is not a spare and no macro or block,
-# and lead back through buffers and inverters alone to the clk port
-proc clock_leaf_problem {iterm root spare_names} {
+# the leaf that clocks a spare flop: it must clock no macro or block, and lead back through buffers and
+# inverters alone, by the root of a register branch of the tree (clkroot_zone*), to the clk port; the
+# tree builder may give a cluster of spare flops a leaf of its own, which the branch still balances
+proc clock_leaf_problem {iterm root} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return "no clock"
   }
   if {$net eq $root} {
-    set tree 0
-  } else {
-    set tree 1
+    return ""
   }
-  set registers 0
   foreach other [$net getITerms] {
-    set inst [$other getInst]
-    set master [$inst getMaster]
     if {[$other isOutputSignal]} continue
+    set master [[$other getInst] getMaster]
     if {[$master isBlock]} {
-      if {$tree} {
-        return "leaf [$net getName] also clocks macro or block [$inst getName]"
-      }
-      continue
+      return "leaf [$net getName] also clocks macro or block [[$other getInst] getName]"
     }
-    if {[string match SDFH* [$master getName]] && ![dict exists $spare_names [$inst getName]]} {
-      incr registers
+    # the tree builder's dummy loads have no output net
+    if {[regexp {^(BUF|INV|HB)} [$master getName]] && [[[$other getInst] findITerm Y] getNet] ne "NULL"} {
+      return "[$net getName] is no leaf, it drives [[$other getInst] getName]"
     }
   }
-  if {$registers == 0} {
-    return "leaf [$net getName] clocks no register of the design"
-  }
+  set branch 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq $root} {
+      if {!$branch} {
+        return "leaf [[$iterm getNet] getName] is not on a register branch of the tree"
+      }
       return ""
     }
     set driver NULL
@@ -339,6 +335,9 @@ proc clock_leaf_problem {iterm root spare_names} {
     set master [[$driver getInst] getMaster]
     if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
       return "leaf [[$iterm getNet] getName] passes [[$driver getInst] getName] ([$master getName])"
+    }
+    if {[string match clkroot_zone* [[$driver getInst] getName]]} {
+      set branch 1
     }
     set input NULL
     foreach other [[$driver getInst] getITerms] {
@@ -372,7 +371,7 @@ foreach inst $spares {
         lappend spare_problems "$name/$pin is connected to [[$iterm getNet] getName]"
       }
     } elseif {$flop && $pin eq "CLK"} {
-      set problem [clock_leaf_problem $iterm $clock_root $spare_names]
+      set problem [clock_leaf_problem $iterm $clock_root]
       if {$problem ne ""} {
         lappend spare_problems "$name/CLK: $problem"
       }
@@ -392,10 +391,10 @@ set spare_lines [spare_report]
 foreach line $spare_lines {
   puts "INFO $line"
   if {[regexp {^region (\S+): 0 spares} $line -> region] && $region ne "outside"} {
-    lappend spare_problems "region $region has no spares"
+    set spare_problems [linsert $spare_problems 0 "region $region has no spares"]
   }
   if {[regexp {^region outside: ([1-9][0-9]*) spares} $line -> count]} {
-    lappend spare_problems "$count spares outside every region"
+    set spare_problems [linsert $spare_problems 0 "$count spares outside every region"]
   }
 }
 if {[llength $spares] == 0} {
