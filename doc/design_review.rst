@@ -184,7 +184,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
    * - DR-29
      - Neither level held spare cells, so a logic fix found after tape-out would have needed every mask again.
      - serious
-     - Spare clusters at both levels (specification, Spare cells): 29 in the slice and 24 at the top, ten spares each, inputs on tie cells, outputs open, gates dont_touch, the flops on ungated ``clk`` leaves and off the scan chains, spread over each level's regions in proportion to its logic.
+     - Spare clusters at both levels (specification, Spare cells): 29 in the slice and 23 at the top, ten spares each, inputs on tie cells, outputs open, gates dont_touch, the flops on ungated ``clk`` leaves and off the scan chains, spread over each level's regions in proportion to its logic.
      - the floorplan check on the final databases, which reports the spares by region and fails on a connected output, an untied input or supply, a flop off an ungated leaf or a region without spares; its spoiled cases in tests/cases/spares (make signoff steps spares_slice and spares_top)
      - SPARES_STATUS
    * - DR-30

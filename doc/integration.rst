@@ -118,7 +118,7 @@ The top is 335.016 x 405.0 um. Its four slices are stacked against the east edge
 Spare cells
 -----------
 
-Both levels carry spare cells for metal-only changes, as given in Specification, section Spare cells: 290 in each slice and 240 at the top, in clusters of ten named ``spare_<region>_<cluster>_<index>`` with their tie cells ``spare_tie_<region>_<cluster>_<index>``. The hand-off netlists contain them with their inputs tied low and their outputs open. A change that uses a spare connects its inputs in place of the tie net and its output to the new load, with new wires and vias from M1 up, and is followed by the level's sign-off and flat timing. The spare flops are outside the scan chains, so the chain lengths under Scan test stay as they are when one is taken into use.
+Both levels carry spare cells for metal-only changes, as given in Specification, section Spare cells: 290 in each slice and 230 at the top, in clusters of ten named ``spare_<region>_<cluster>_<index>`` with their tie cells ``spare_tie_<region>_<cluster>_<index>``. The hand-off netlists contain them with their inputs tied low and their outputs open. A change that uses a spare connects its inputs in place of the tie net and its output to the new load, with new wires and vias from M1 up, and is followed by the level's sign-off and flat timing. The spare flops are outside the scan chains, so the chain lengths under Scan test stay as they are when one is taken into use.
 
 Power
 -----

@@ -499,7 +499,7 @@ Both levels carry spare cells, so that a logic fix found after tape-out can be m
      - 1
      - a new state bit or a pipeline stage
 
-The slice has 29 clusters (290 spares) and the top 24 (240 spares), about 1.75% of each level's routed cells. The clusters are spread over the standard-cell rows of each region below in proportion to the cells that global placement puts there, with at least two a region, on a regular grid over the rows that the macros leave free, so that they are densest where the logic is.
+The slice has 29 clusters (290 spares) and the top 23 (230 spares), about 1.7% of each level's routed cells. The clusters are spread over the standard-cell rows of each region below in proportion to the cells that global placement puts there, with at least two a region, on a regular grid over the rows that the macros leave free, so that they are densest where the logic is.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Spares pass
 ===========
 
-Both levels were built again with spare cells, the ECO's routing was examined, the top's grid was changed at the slices and the top's ECO was given a guard on the slices' clocks. The levels were built by level targets at 8 threads in one build folder on a new machine, starting from an empty folder, with the stages kept by their content stamps where a later edit touched only a later stage. RUN_SCOPE
+Both levels were built again with spare cells, the ECO's routing was examined, the top's grid was changed at the slices and the top's ECO was given a guard on the slices' clocks. The levels were built by level targets at 8 threads in one build folder on a new machine, starting from an empty folder, with the stages kept by their content stamps where a later edit touched only a later stage. The flow and checks are those of commits a68b001 and e7f3c11 with the top's grid change of this record; the slice was built at a68b001. ``make signoff`` was not run as one invocation: its steps were run one at a time, as named below.
 
 ECO routing time
 ----------------
@@ -26,12 +26,68 @@ Three ways of keeping the wires were tried, none of which could be used:
    * - a trial of 16 inserted buffers, plain route with the wires kept, 4 threads
      - 76 markers after a first iteration of 7 minutes 23 seconds, which still takes every net
 
-The router's first iteration takes up every net of the block whether its wires are kept or not, so the stage keeps the full route and runs it in a session of its own. ECO_ROUND_TIMES
+The router's first iteration takes up every net of the block whether its wires are kept or not, so the stage keeps the full route and runs it in a session of its own. Round times of this pass, at 8 threads (round 0 of the slice ran partly beside a CI run at 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Measure
+     - Repair
+     - Route
+     - Changes
+   * - release 1.0, slice round 0 (4 threads)
+     -
+     -
+     -
+     - 75 minutes in all
+   * - release 1.0, slice round 1 (4 threads)
+     -
+     -
+     -
+     - 73 minutes in all, 16 cells added, 43 nets
+   * - slice round 0
+     - 29 s
+     - 107 s
+     - 1,274 s
+     - 66 cells added, 285 nets and 1,538 beside them opened
+   * - slice round 1
+     - 28 s
+     - 99 s
+     - 954 s
+     - 6 cells added, 11 nets and 109 beside them opened
+TOP_ROUNDS
+A round now takes 18 to 24 minutes at 8 threads, nearly all of it in the router; it does not take minutes, and the target stays open.
 
 Spare cells
 -----------
 
-SPARE_FIGURES
+The final slice holds 290 spares among its 16,761 standard cells (1.73%), in the regions below; the floorplan check on the final database passes, and each of the ten spoiled cases of tests/cases/spares fails it for its own reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cells of the region at global placement
+   * - input
+     - 4
+     - 1,825
+   * - group0, group1
+     - 2 each
+     - 995, 1,117
+   * - group2, group3
+     - 3 each
+     - 1,469, 1,211
+   * - read
+     - 15
+     - 7,073
+
+TOP_SPARES
+
+The first form of the spare check wanted each spare flop's clock leaf to clock a register of the design as well. On the final slice it failed twelve of the read strip's fifteen spare flops, which the tree builder had clustered onto leaves of their own (``clknet_leaf_47_clk_zone5`` to ``clknet_leaf_50_clk_zone5``). Those leaves belong to the read strip's register branch and are balanced with it, so the check now asks for a leaf of a register branch: a net that drives no clock buffer and no macro, and leads back to the ``clk`` port through buffers and inverters alone by a branch root ``clkroot_zone*``.
+
+A first placement of the spares left the spare gates and tie cells off the supplies, because ``global_connect`` skips dont_touch cells (ODB-0383); the insertion now connects them itself, and the check tests their supply pins.
 
 Top power grid
 --------------
@@ -109,4 +165,6 @@ SIGNOFF_FIGURES
 Not run
 -------
 
-NOT_RUN
+- ``make signoff`` as one uninterrupted invocation from a fresh clone, and with it the release runs of release 1.1 and a new runs/signoff.csv. runs/signoff.csv still holds release 1.0's figures, so the record checks fail on the figures that the spares moved (listed in signoff/pending).
+- The repair of the slice's input setup miss (signoff/pending). Its cause is found: the constraints' ``at_mean_arrival`` takes its reference register when the flow reads them, before the extracted parasitics, so the ECO judged the input paths against a register 21 ps earlier than sign-off's.
+- An ECO round that takes minutes.

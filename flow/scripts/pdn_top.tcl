@@ -41,4 +41,27 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 pdngen
 keep_supply_pins $::env(SUPPLY_PIN_LAYER)
 
+# a slice's M6 supply straps end at its edges, where its M4 signal pins are; the router reached such a
+# pin through a via on M6 that touched a strap's end (DRT short on u_slice0/cal_position[0]), so M6 is
+# kept clear beside each strap end
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clear [expr {round(0.2 * $dbu)}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "tsi_slice"} continue
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} continue
+        set y0 [expr {[$box yMin] + [$shape yMin] - $clear}]
+        set y1 [expr {[$box yMin] + [$shape yMax] + $clear}]
+        foreach x [list [$box xMin] [$box xMax]] {
+          odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
+            [expr {$x - $clear}] $y0 [expr {$x + $clear}] $y1
+        }
+      }
+    }
+  }
+}
+
 save_stage 3_pdn
