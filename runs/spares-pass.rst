@@ -26,7 +26,7 @@ Three ways of keeping the wires were tried, none of which could be used:
    * - a trial of 16 inserted buffers, plain route with the wires kept, 4 threads
      - 76 markers after a first iteration of 7 minutes 23 seconds, which still takes every net
 
-The router's first iteration takes up every net of the block whether its wires are kept or not, so the stage keeps the full route and runs it in a session of its own. Round times of this pass, at 8 threads (round 0 of the slice ran partly beside a CI run at 4 threads):
+The router's first iteration takes up every net of the block whether its wires are kept or not, so the stage keeps the full route and runs it in a session of its own. Round times of this pass, at 8 threads (round 0 of the slice ran partly beside a CI run at 4 threads), from flow/scripts/eco_rounds.sh:
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,13 @@ The router's first iteration takes up every net of the block whether its wires a
      - 99 s
      - 954 s
      - 6 cells added, 11 nets and 109 beside them opened
-TOP_ROUNDS
-A round now takes 18 to 24 minutes at 8 threads, nearly all of it in the router; it does not take minutes, and the target stays open.
+   * - top round 0
+     - 14 s
+     - 56 s
+     - 587 s
+     - 283 cells added, 566 nets and 1,581 beside them opened; the round's measure after it was clean
+
+A round of the slice now takes 18 to 24 minutes at 8 threads and one of the top 11 minutes, nearly all of it in the router. It does not take minutes, and the target stays open.
 
 Spare cells
 -----------
@@ -83,7 +88,7 @@ The final slice holds 290 spares among its 16,761 standard cells (1.73%), in the
      - 15
      - 7,073
 
-TOP_SPARES
+The final top holds 230 spares among its 13,710 standard cells (1.68%): 50 in the region beside the register file and 30, 40, 60 and 50 in the strips beside slices 0 to 3 (the 24 clusters that the configuration asks for come to 23 after each region's share is rounded). Its floorplan check passes, and its eleven spoiled cases each fail it. The case of a flop behind a clock gate first failed to build at the top, where a gate feeds its registers through buffers; the case now follows the clock path up from a register.
 
 The first form of the spare check wanted each spare flop's clock leaf to clock a register of the design as well. On the final slice it failed twelve of the read strip's fifteen spare flops, which the tree builder had clustered onto leaves of their own (``clknet_leaf_47_clk_zone5`` to ``clknet_leaf_50_clk_zone5``). Those leaves belong to the read strip's register branch and are balanced with it, so the check now asks for a leaf of a register branch: a net that drives no clock buffer and no macro, and leads back to the ``clk`` port through buffers and inverters alone by a branch root ``clkroot_zone*``.
 
@@ -124,7 +129,50 @@ Moving the mesh changed VSS more than VDD, and denser M7 straps over the slices 
 Slice clocks at the top
 -----------------------
 
-GUARD_FIGURES
+The top's first route ended with two markers, a short on M6 between a via down to ``u_slice0/cal_position[0]`` and the end of the slice's VDD strap at its west edge; the slice's pins now lie under its supply straps, since its pins followed the cells that the spares moved. The top's grid keeps M6 clear 0.2 um around every strap end at the slices' edges, and the second route ended clean after 10.5 minutes.
+
+In round 0 of the top's ECO, the fit moved slice 1 from +58.6 ps to +14.9 ps (mean of SS and FF on the clock report's figures), and the round's measure after it was clean (setup +11.1 ps, hold +5.4 ps, no slew or capacitance violation). The guard then read, on the same extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - SS
+     - FF
+     - TT
+     - Flat timing SS
+     - Flat timing FF
+     - Flat timing TT
+   * - 0
+     - -11.6
+     - +10.5
+     - -0.5
+     - -22.2
+     - +9.6
+     - -3.5
+   * - 1
+     - -20.6
+     - -12.5
+     - -18.5
+     - -45.3
+     - -18.9
+     - -30.1
+   * - 2
+     - +13.7
+     - +0.5
+     - +2.8
+     - -13.8
+     - -7.2
+     - -10.7
+   * - 3
+     - +6.1
+     - -5.4
+     - -2.8
+     - -27.1
+     - -16.6
+     - -20.9
+
+The guard passed (all figures within 25 ps) and the stage made no extra round, but flat timing (``make flat-timing``) failed on slice 1 at SS, 45.3 ps early against the 30 ps limit. Flat timing puts every slice 11 to 27 ps earlier at SS than the guard does, the difference that DR-26 found between the slice's clock report and the slice behind its chain, so the guard's margin of 5 ps is too small at SS. Its own spoiled case (tests/cases/eco_guard, a margin that leaves 0.1 ps) fails as it should. Flat timing otherwise passes setup and hold in both modes at SS, FF and TT: func setup +1.3 ps at SS and hold +2.1 ps at FF, shift hold +2.1 ps at FF.
 
 Testbench
 ---------

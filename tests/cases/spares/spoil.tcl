@@ -11,18 +11,28 @@ proc spare_of {master} {
   utl::error FLW 130 "no spare $master"
 }
 
-# the clock net of the first register of the design whose leaf is driven by a cell matching pattern
+# the clock leaf of the first register of the design with a cell matching pattern on its clock path
 proc leaf_driven_by {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
-        return $net
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstDriverInst]
+      if {$driver eq "NULL"} break
+      if {[string match $pattern [[$driver getMaster] getName]]} {
+        return $leaf
       }
+      set next NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
     }
   }
-  utl::error FLW 131 "no register leaf driven by $pattern"
+  utl::error FLW 131 "no register leaf behind $pattern"
 }
 
 # odb refuses to change a dont_touch net or instance, so the spoiled pin's are lifted first

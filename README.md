@@ -6,7 +6,7 @@ Advection-TSI is the ODU multicast time-slot interchange of an OTN switch chip. 
 
 ![Routed slice: input strip, four port-bank groups, map macros and read strip, with the write bus crossing the banks on M6](doc/images/tsi_slice_routed.png)
 
-The pictures are drawn by flow/scripts/picture.py from the final databases (`make routed-pictures`; wires on M4 green, M5 orange, M6 blue, M7 purple, macros grey). Placed pictures (`make pictures`) are in doc/images too.
+The pictures are drawn by flow/scripts/picture.py from the final databases of run record "Spares pass" (`make routed-pictures`; wires on M4 green, M5 orange, M6 blue, M7 purple, macros grey). Placed pictures (`make pictures`) are in doc/images too.
 
 ## RTL freeze
 
@@ -14,7 +14,7 @@ The RTL was frozen at commit fc84c7d. The slice outline follows from that netlis
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout (run record "Closure pass 2", runs/closure-eco.rst, which says how that run was started and resumed): its layout of both levels at commit 12f09c4, its checks and sign-off runs at commit 1c5837a, which changes only the sign-off step's driver and runs/signoff.csv; later commits change records and documents only: sign-off figures from its `signoff run` of each level, flow figures from the final databases' clock reports and ECO logs of that build, testbench figures from the sign-off bench check. Both levels also pass `signoff run --release` on the same build (release 1.0, under Status). Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
+Figures are those of release 1.0. They come from `make signoff` run from a clean checkout (run record "Closure pass 2", runs/closure-eco.rst, which says how that run was started and resumed): its layout of both levels at commit 12f09c4, its checks and sign-off runs at commit 1c5837a, which changes only the sign-off step's driver and runs/signoff.csv; later commits change records and documents only: sign-off figures from its `signoff run` of each level, flow figures from the final databases' clock reports and ECO logs of that build, testbench figures from the sign-off bench check. Both levels also pass `signoff run --release` on the same build (release 1.0, under Status). Timing is at the slow corner (SS) with 5% OCV, the specification's uncertainty, scan flops and clock gates, hold at the fast corner (FF), both on extracted parasitics. SRAM timing rests on typical-only views with a 10% derate, and power and IR drop on budgeted SRAM power, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -46,9 +46,19 @@ Figures come from `make signoff` run from a clean checkout (run record "Closure 
 
 Closed: the specification, interface and review table (doc/), the reference model and self-checking testbench, the RTL of both levels, the memory release and its test, the constraints of both levels in both modes, scan with a shift simulation through every chain, the four-state reset simulation, the layout of both levels to GDS with their abstracts, the ECO stage, flat timing across the hierarchy, the hand-off views with their check (`make handoff`), the memory release note and the integration notes.
 
-Signed off: `make signoff` from a clean clone ended with all 10 steps passed, SIGNOFF PASS on `tsi_slice` (28 checks) and SIGNOFF PASS on `tsi_top` (29 checks, levels included), and flat timing passing in both modes at SS, FF and TT. The run record says how that run was started, stopped in the slice's ECO three times for fixes to the ECO and once for a fault of the sign-off step, and resumed with the stages kept by their content stamps. **Release 1.0** is commit 1c5837a with the build of that `make signoff`: `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included) at that commit. Two earlier release runs of the top failed and are recorded: the first on the record check alone, since runs/signoff.csv still held the top's power from a run whose levels check had failed (26.6 mW against 192.4 mW; the figures were then recorded again from the same build), the second on levels and record because it ran beside the slice's sign-off runs while they rewrote their folders.
+**Release 1.0** is commit 1c5837a with the build of `make signoff` from a clean clone (run record "Closure pass 2"), on which `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included). The table above gives that build's figures.
 
-Open and noticed: signoff/pending is empty. Margins are small: slice setup +5.8 ps and hold +3.2 ps, top hold +5.8 ps, the top's VSS drop 2.29% against 2.3%. The ECO's fit of the slice-pin clocks moved slice 1 by 41 ps between rounds after routing, and the stage has no guard of its own on those offsets (flat timing checks them). Mutant survivors stand without a better test: slice `config_request_1` stuck at 1 and `run_4` stuck at 1 in the slice's own run, `port_4[2]` stuck at 1, the register file's `abandoned` flag and `page_3` inverted at the top; the testbench does not check the 4 and 10 cycle response times.
+**Release 1.1 is not declared.** The work towards it is recorded in run record "Spares pass" (runs/spares-pass.rst), whose build was made by level targets at 8 threads in one build folder, at commits a68b001 to 5917454, with the steps of `make signoff` run one at a time:
+
+- Spare cells are in both final layouts (specification, Spare cells): 290 spares in the slice (1.73% of its 16,761 standard cells) and 230 at the top (1.68% of 13,710), with their check in the floorplan check and ten spoiled cases that each fail it (tests/cases/spares). Both final databases pass the check.
+- The testbench checks the response time of every AXI access and the outcome of every access that a reset cuts off. Two of the five surviving mutants are killed (slice and top 29 of 30 after); run_4 and page_3 are equivalent where the slice is used and the register file's abandoned flag only delays a ready that the interface bounds from below (tb/mutants.rst).
+- The top's grid has M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um, where the slices' supply connections were the worst nodes of both rails. OpenROAD's analysis of the placed top gave 1.13% VDD and 1.00% VSS against 2.09% and 2.26% before. TOP_IR
+- The top's ECO judges the slices' clocks after its last round (flow/scripts/eco_guard.tcl); in this build it passed with the slices at -11.6 to +13.7 ps of the top's registers, but flat timing then put slice 1 45.3 ps early at SS (limit 30), so the guard's 5 ps margin does not cover the difference between the slice's clock report and flat timing.
+- The cause of the slow ECO rounds is found (the incremental global route drops every detailed wire, so each round routes the whole block), but no way of keeping the wires worked here; a round still takes 18 to 24 minutes at 8 threads, against 73 to 75 minutes at 4 threads before. The Makefile now builds at 8 threads.
+
+Sign-off of this build: `tsi_slice` ends SIGNOFF OPEN (27 passed; open: slack, record): setup misses by 16.2 ps at SS on 239 write-bus input registers, because the ECO judged those paths against a reference register 21 ps earlier than sign-off's, and the record figures moved with the spares (signoff/pending). Hold passes at +2.1 ps, IR drop 0.52% on each rail, 41.6 mW. TOP_SIGNOFF Flat timing passes setup and hold in both modes at SS, FF and TT (func SS setup +1.3 ps, hold at FF +2.1 ps) and fails on slice 1's clock offset at SS.
+
+Open: the uninterrupted `make signoff` from a fresh clone at the pinned thread count, the new runs/signoff.csv and the release runs of release 1.1; the slice's input setup miss; the slice clock offset at SS and the guard's margin; an ECO round that takes minutes.
 
 ## Use
 
