@@ -186,7 +186,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - Spare clusters at both levels (specification, Spare cells): 29 in the slice and 23 at the top, ten spares each, inputs on tie cells, outputs open, gates dont_touch, the flops on ungated ``clk`` leaves and off the scan chains, spread over each level's regions in proportion to its logic.
      - the floorplan check on the final databases, which reports the spares by region and fails on a connected output, an untied input or supply, a flop off an ungated leaf or a region without spares; its spoiled cases in tests/cases/spares (make signoff steps spares_slice and spares_top)
-     - SPARES_STATUS
+     - passes: 290 spares in the slice and 230 at the top in every region, both final databases pass the check and every spoiled case fails it, run record Spares pass
    * - DR-30
      - Five mutants survived without a better test: slice ``config_request_1`` stuck at 1 and ``run_4`` stuck at 1, top ``port_4[2]`` stuck at 1, the register file's ``abandoned`` flag and ``page_3`` inverted.
      - moderate
@@ -204,7 +204,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - Cause: ``global_route -end_incremental`` takes the detailed wires of every net when it ends (16,145 wires before it, none after, in a probe of round 0), so the router starts from nothing. Keeping the wires (set aside around the global route) left the router without an access point on a register pin of the input strip (DRT-1231), and holding the routed nets as special wiring crashed the router as it wrote the access points back. The stage keeps the full route for now, at 8 threads and with the router in a session of its own.
      - the ECO logs of both levels (round times printed by flow/scripts/eco_rounds.sh)
-     - ECO_STATUS
+     - open: cause found, rounds take 18 to 24 minutes (slice) and 11 minutes (top) at 8 threads, run record Spares pass
    * - DR-33
      - The Makefile built at 4 threads, the release at 8, and the routers' results differ with the thread count: at 4 threads the top's first ECO measure read setup +1.6 ps and hold +0.7 ps, against +34.8 and +2.6 ps in the release build, and a release needed five invocations of ``make signoff``.
      - serious
@@ -216,19 +216,19 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - moderate
      - The worst node of each rail is a slice's supply connection: each slice draws about 60 mA from the M8/M9 mesh through the top's M7 straps over it to its M6 pins. The slices' M7 straps are at 5.4 um (10.8 before) and the M8/M9 mesh at 10.8 um (21.6). In OpenROAD's analysis of the placed top with the slices at 41.4 mW, this took the drop from 2.09% VDD and 2.26% VSS to 1.13% and 1.00%; the slice straps alone gave 1.65% on both rails, the mesh alone 1.45% and 1.57%.
      - sign-off ir of the top
-     - IR_STATUS
+     - passes: sign-off measured 1.68% VDD and 1.54% VSS on the routed top (2.13% and 2.29% before), run record Spares pass
    * - DR-35
      - The top's ECO fitted the slice-pin clock chains on estimated wires with no guard of its own: slice 1 moved 41 ps between rounds, and only flat timing would have caught a last fit that missed. A guard on the fit's own tolerance would fail layouts inside the 30 ps limit (the slices sat about +7, -6, -5 and -17 ps in release 1.0) and leave no final database.
      - serious
      - After its last round the top's ECO measures each slice's registers against the top's on the last extraction at SS, FF and TT (flow/scripts/eco_guard.tcl), against 30 ps less a stated margin of 5 ps. On a miss it makes one more fit, route and repair round; if a slice is still outside, the database is kept, the figures are written, and the make signoff step slice_clocks fails while the other steps run.
      - the top's ECO guard report (build/tsi_top/reports/8_eco_guard.rpt), the make signoff step slice_clocks, and tests/cases/eco_guard, in which the guard fails with 0.1 ps of limit left; flat timing
-     - GUARD_STATUS
+     - open: the guard passed (worst -20.6 ps at SS) but flat timing put slice 1 45.3 ps early at SS, so the margin of 5 ps does not cover the 11 to 27 ps by which flat timing reads the slices earlier than the guard at SS, run record Spares pass
    * - DR-36
      - A spare flip-flop clocked from the tree fails a check that wants every spare input tied, and the chain check wants every scan flop on a chain, so spare flops would fail one check or the other.
      - serious
      - Spare flops are scan flops off the chains with D and SI tied and SE tied low, clocked from an ungated ``clk`` leaf. The spare check tests that clock connection instead of a tie, and the chain check leaves out the flops that the spare query returns.
      - the floorplan check on both final databases and its spoiled cases (a flop behind a clock gate, on a macro's clock net, on ``axi_clk``, SE tied high)
-     - SPARES_STATUS
+     - passes: the check takes the spare flops' own leaves, which the tree builder gave twelve read-strip flops of the slice, and each clock case (gate, macro net, chain net, gate branch, ``axi_clk``) fails it, run record Spares pass
    * - DR-37
      - A response-time check on every access fails the reset tests, where ``rst_n`` cuts off a slice read that Interface, section Resets, answers with SLVERR at no stated cycle, and ``axi_rst_n`` leaves no response at all.
      - serious
@@ -240,7 +240,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The ECO's routing and the thread count were taken first, the top's grid was found on the placed top against fixed slice views, the spares were built by level builds that keep their stamps, and one clean build ends the release.
      - the ECO round times before and after (DR-32)
-     - ORDER_STATUS
+     - partly: the ECO's cause was found first and the grid on fixed views, the level builds kept their stamps; the clean build was not run in this pass
    * - DR-39
      - Release runs made before runs/signoff.csv is recorded from the new build fail the record check, since the spares change both levels' cell counts, area and power, as the top's did in release 1.0.
      - minor

@@ -126,3 +126,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - pass
      - 2,139.5
      - closure-eco.rst
+   * - spares pass
+     - slice
+     - sign-off (SIGNOFF OPEN: slack, record)
+     - -16.2
+     - -1294
+     - +2.1
+     - 0
+     - pass
+     - 2,488.1
+     - spares-pass.rst
+   * - spares pass
+     - top
+     - sign-off (SIGNOFF OPEN: levels); flat timing fails on slice 1's clock at SS
+     - +11.1
+     - 0
+     - +5.4
+     - 0
+     - pass
+     - 2,177.0
+     - spares-pass.rst

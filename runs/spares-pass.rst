@@ -124,7 +124,7 @@ The drop was analysed with OpenROAD (``analyze_power_grid``, sources on the M9 s
      - 1.13%
      - 1.00%
 
-Moving the mesh changed VSS more than VDD, and denser M7 straps over the slices made both rails equal, so the difference between the rails lies in how each rail's M7 straps over a slice meet the mesh above and the slice's pins below. The top routes signals up to M7 but has few wires over the slices, and M8 and M9 carry only the grid, so both changes take no routing space that the top uses. IR_SIGNOFF
+Moving the mesh changed VSS more than VDD, and denser M7 straps over the slices made both rails equal, so the difference between the rails lies in how each rail's M7 straps over a slice meet the mesh above and the slice's pins below. The top routes signals up to M7 but has few wires over the slices, and M8 and M9 carry only the grid, so both changes take no routing space that the top uses. On the routed top, sign-off's ir check measured 1.68% on VDD and 1.54% on VSS against its 2.3% (release 1.0: 2.13% and 2.29%), the worst node now in the west strip beside the aligner buffers (``macro_10_0`` at 12.3, 170.9 um on VDD, ``hold9510`` at 12.4, 170.6 um on VSS).
 
 Slice clocks at the top
 -----------------------
@@ -208,7 +208,56 @@ Slice ``config_request_1`` stuck at 1 and top ``port_4[2]`` stuck at 1 are kille
 Sign-off
 --------
 
-SIGNOFF_FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tsi_slice
+     - tsi_top
+   * - verdict
+     - SIGNOFF OPEN, 27 passed; open: slack, record
+     - SIGNOFF OPEN, 29 passed; open: levels (the slice is open)
+   * - setup at SS
+     - -16.2 ps, 239 write-bus input registers (signoff/pending)
+     - +11.1 ps, ``u_calendar.position[4]`` to ``u_slice0/cal_position[4]``
+   * - hold at FF
+     - +2.1 ps
+     - +5.4 ps
+   * - IR drop VDD, VSS
+     - 0.52%, 0.52% (limit 0.7%)
+     - 1.68%, 1.54% (limit 2.3%)
+   * - power
+     - 41.6 mW
+     - 193.1 mW with its slices
+   * - record
+     - cell area 2,488.1 against 2,432.4 um2 and setup, open (signoff/pending)
+     - within its tolerances
+
+``signoff run`` was made on each level at 5 and 8 threads, the slice's first before its pending rows were written (SIGNOFF FAIL on slack and record) and again after (SIGNOFF OPEN). The other steps of ``make signoff`` were run one at a time on the final databases, with these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - slice_clocks (the guard's report), guard_case
+     - passed
+   * - handoff (``make handoff`` and its check)
+     - passed
+   * - floorplan_slice, floorplan_top (with the spares)
+     - passed
+   * - spares_slice, spares_top
+     - passed, every spoiled case failing the check (the top's first run failed on the case of a flop behind a clock gate, which did not build there, and passed once the case was fixed)
+   * - scan_slice, scan_top
+     - passed, every chain
+   * - fourstate
+     - passed
+   * - flat_timing
+     - failed on slice 1's clock offset at SS; setup and hold pass everywhere
+   * - signoff_slice, signoff_top
+     - SIGNOFF OPEN on both, so both steps fail, since they want SIGNOFF PASS
+
+So ``make signoff`` on this build would fail on three steps.
 
 Not run
 -------

@@ -52,11 +52,11 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 - Spare cells are in both final layouts (specification, Spare cells): 290 spares in the slice (1.73% of its 16,761 standard cells) and 230 at the top (1.68% of 13,710), with their check in the floorplan check and ten spoiled cases that each fail it (tests/cases/spares). Both final databases pass the check.
 - The testbench checks the response time of every AXI access and the outcome of every access that a reset cuts off. Two of the five surviving mutants are killed (slice and top 29 of 30 after); run_4 and page_3 are equivalent where the slice is used and the register file's abandoned flag only delays a ready that the interface bounds from below (tb/mutants.rst).
-- The top's grid has M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um, where the slices' supply connections were the worst nodes of both rails. OpenROAD's analysis of the placed top gave 1.13% VDD and 1.00% VSS against 2.09% and 2.26% before. TOP_IR
+- The top's grid has M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um, where the slices' supply connections were the worst nodes of both rails. OpenROAD's analysis of the placed top gave 1.13% VDD and 1.00% VSS against 2.09% and 2.26% before. Sign-off's drop of the routed top is now 1.68% VDD and 1.54% VSS against 2.3% (2.13% and 2.29% in release 1.0); its worst node moved to the west strip beside the aligner buffers (12.3, 170.9 um).
 - The top's ECO judges the slices' clocks after its last round (flow/scripts/eco_guard.tcl); in this build it passed with the slices at -11.6 to +13.7 ps of the top's registers, but flat timing then put slice 1 45.3 ps early at SS (limit 30), so the guard's 5 ps margin does not cover the difference between the slice's clock report and flat timing.
 - The cause of the slow ECO rounds is found (the incremental global route drops every detailed wire, so each round routes the whole block), but no way of keeping the wires worked here; a round still takes 18 to 24 minutes at 8 threads, against 73 to 75 minutes at 4 threads before. The Makefile now builds at 8 threads.
 
-Sign-off of this build: `tsi_slice` ends SIGNOFF OPEN (27 passed; open: slack, record): setup misses by 16.2 ps at SS on 239 write-bus input registers, because the ECO judged those paths against a reference register 21 ps earlier than sign-off's, and the record figures moved with the spares (signoff/pending). Hold passes at +2.1 ps, IR drop 0.52% on each rail, 41.6 mW. TOP_SIGNOFF Flat timing passes setup and hold in both modes at SS, FF and TT (func SS setup +1.3 ps, hold at FF +2.1 ps) and fails on slice 1's clock offset at SS.
+Sign-off of this build: `tsi_slice` ends SIGNOFF OPEN (27 passed; open: slack, record): setup misses by 16.2 ps at SS on 239 write-bus input registers, because the ECO judged those paths against a reference register 21 ps earlier than sign-off's, and the record figures moved with the spares (signoff/pending). Hold passes at +2.1 ps, IR drop 0.52% on each rail, 41.6 mW. `tsi_top` ends SIGNOFF OPEN with 29 checks passed and levels open only because the slice is open: setup +11.1 ps, hold +5.4 ps, 193.1 mW with its slices, the DRC deck clean, record within its tolerances. Flat timing passes setup and hold in both modes at SS, FF and TT (func SS setup +1.3 ps, hold at FF +2.1 ps) and fails on slice 1's clock offset at SS.
 
 Open: the uninterrupted `make signoff` from a fresh clone at the pinned thread count, the new runs/signoff.csv and the release runs of release 1.1; the slice's input setup miss; the slice clock offset at SS and the guard's margin; an ECO round that takes minutes.
 
