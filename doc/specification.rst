@@ -22,20 +22,20 @@ Levels and partitions
      - ``tsi_top``
      - 1
      - 14,000 of its own
-     - 13,332 of its own, routed
+     - 13,710 of its own routed, 230 spares included (run record Spares pass)
      - 28,000
      - M1 to M7, power mesh on M8 and M9
    * - hardened partition
      - ``tsi_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 22,000
-     - 11,718 synthesized, 16,351 routed
+     - 11,718 synthesized, 16,761 routed, 290 spares included (run record Spares pass)
      - 44,000
      - M1 to M6, supplies brought out on M6
 
 The top holds the four ingress aligners, the calendar and page counters, the write bus, the AXI4-Lite slave and the register file. A slice holds the slot pages of all four ingress ports, the two connection maps and the per-grain egress state for its two egress calendars, and the read pipeline. Egress stream e is driven by slice e/2 (rounded down), calendar e mod 2.
 
-The plan estimated 102,000 cells (4 x 22,000 + 14,000), and the limit of each level was set at twice its estimate. The first synthesis of the slice at N = 256, the top of the range, gives about 10,900 logic cells, or 11,718 with buffers and ties. The estimate is corrected to this measured size. The design is neither padded to the old estimate nor cut in function, and the limits are kept. The routed counts include the scan flops, clock tree, repeaters, delay cells and tie cells, and exclude taps, fill and macros. They come from the final databases of ``make signoff`` run from a clean checkout (run record "Closure pass 2"). The top's 13,332 routed cells are its own logic without the slices and the aligner buffers, with 1,723 scan flops, 6,027 buffers (most of them repeaters on the wires of up to 400 um along the strip), 1,877 delay cells for hold and 582 tie cells, one for each tied slice pin. A slice has 16,351 routed cells, with 2,865 scan flops and 1,047 delay cells. The block has 4 x 16,351 + 13,332 = 78,736 cells.
+The plan estimated 102,000 cells (4 x 22,000 + 14,000), and the limit of each level was set at twice its estimate. The first synthesis of the slice at N = 256, the top of the range, gives about 10,900 logic cells, or 11,718 with buffers and ties. The estimate is corrected to this measured size. The design is neither padded to the old estimate nor cut in function, and the limits are kept. The routed counts include the scan flops, clock tree, repeaters, delay cells and tie cells, and exclude taps, fill and macros. In the table they come from the final databases of the spares build (run record "Spares pass"), and in the rest of this paragraph from those of ``make signoff`` run from a clean checkout for release 1.0 (run record "Closure pass 2"), which had no spares. The top's 13,332 routed cells are its own logic without the slices and the aligner buffers, with 1,723 scan flops, 6,027 buffers (most of them repeaters on the wires of up to 400 um along the strip), 1,877 delay cells for hold and 582 tie cells, one for each tied slice pin. A slice has 16,351 routed cells, with 2,865 scan flops and 1,047 delay cells. The block had 4 x 16,351 + 13,332 = 78,736 cells in release 1.0, and has 4 x 16,761 + 13,710 = 80,754 with the spares.
 
 Clocks and modes
 ----------------
