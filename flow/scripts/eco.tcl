@@ -299,6 +299,68 @@ proc mend_setup {margin ladder passes} {
   return $count
 }
 
+# delay cells that an earlier hold repair left on a path that now misses setup are sized down a step
+# where the path keeps the room in hold slack at the fast corner, and back where it does not: the setup
+# repair neither removes nor resizes them (the slice's write-bus inputs kept two HB4 cells each, 70.6 ps
+# of hold slack at FF, and missed setup by 20.9 ps at SS); taking a cell out broke the incremental
+# global route (GRT-0703). Pin names are taken from the paths before any query, since the timer's paths
+# do not outlive a property read (signal 11 in Path::minMax)
+proc trim_hold_cells {setup_margin room cells passes} {
+  set count 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+      lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
+    }
+    set chosen {}
+    foreach names $paths {
+      foreach name $names {
+        if {![regexp {^(.*)/Y$} $name -> inst_name]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set size [lsearch -exact $cells [[$inst getMaster] getName]]
+        if {$size <= 0} continue
+        dict set chosen $inst_name $size
+        break
+      }
+    }
+    set kept 0
+    dict for {name size} $chosen {
+      replace_cell [get_cells $name] [lindex $cells [expr {$size - 1}]]
+    }
+    sta::worst_slack_cmd max
+    dict for {name size} $chosen {
+      if {[get_property [get_pins $name/Y] slack_min] < $room} {
+        replace_cell [get_cells $name] [lindex $cells $size]
+      } else {
+        incr kept
+      }
+    }
+    sta::worst_slack_cmd max
+    incr count $kept
+    if {$kept == 0} break
+  }
+  return $count
+}
+
+# the constraints' port budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read: read before the extracted wires, they took u_bank3/address[10]
+# on the slice, 21 ps before the register that sign-off took, and the ECO passed input paths that
+# sign-off failed. The constraints are read again on the extraction, and the extraction after them,
+# since a load set after it is timed wrongly until it is read again
+proc read_extraction {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  array unset ::clock_arrival::chosen
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 143 "port budgets count from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -317,9 +379,7 @@ if {$step eq "measure"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_extraction $spef
   set setup [worst_slack -max -scene slow]
   set hold [worst_slack -min -scene fast]
   set electrical [electrical_violations]
@@ -349,9 +409,7 @@ if {$step eq "measure"} {
 # must exist or the new wires would be timed as bare pins
 set_routing
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_extraction $spef
 set setup [worst_slack -max -scene slow]
 
 # the router fails on a port net whose wire was taken down, so port nets and the cells on them stay
@@ -393,6 +451,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ECO_S
 # next round's extraction, and those came out a few ps slower (a round that ended at +2.5 ps on its
 # estimates measured -2.7 ps extracted on the slice)
 # the worst slack is read again right before the repair, which it decides on
+utl::info FLW 144 "round $round: [trim_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD_ROOM) $::env(HOLD_CELLS) 4] delay cells on paths short of setup sized down"
 set setup [worst_slack -max -scene slow]
 utl::info FLW 77 [format "round %d: setup WNS %.1f ps at slow before the repair" $round $setup]
 if {$setup < $::env(ECO_SETUP_MARGIN)} {

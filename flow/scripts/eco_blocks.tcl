@@ -6,6 +6,8 @@
 # insertion delay against the mean of the core clock's registers at the slow and fast corners. A chain
 # more than the tolerance off the target has its repeaters sized up, the slowest edge first, or down,
 # the fastest edge first, and gets one more repeater at the pin where none can shrink further.
+# The estimate is corrected by the guard's last flat measurement (flat timing less the estimate, for
+# each block and corner), which the ECO makes after each round's extraction.
 proc block_clock_offset {pin master means} {
   # arrivals are read off the timer's vertices, which a search brings up to date after a change
   sta::worst_slack_cmd max
@@ -14,7 +16,8 @@ proc block_clock_offset {pin master means} {
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
     set clock [lindex [dict keys $times] 0]
     set insertion [dict get [expr {$corner eq "slow" ? $::env(BLOCK_INSERTION_SLOW) : $::env(BLOCK_INSERTION_DELAY)}] $master]
-    lappend offsets [expr {[dict get $times $clock $corner] * 1e12 + $insertion - [dict get $means $corner] * 1e12}]
+    set correction [dict get $::block_clock_corrections [file dirname $pin] $corner]
+    lappend offsets [expr {[dict get $times $clock $corner] * 1e12 + $insertion + $correction - [dict get $means $corner] * 1e12}]
   }
   return [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
 }
@@ -97,6 +100,31 @@ proc fit_block_clocks {target tolerance sizes} {
   return $count
 }
 
+# the guard's corrections of this round; without a guard the estimate stands alone
+set ::block_clock_corrections {}
+if {$::env(ECO_GUARD_TCL) ne ""} {
+  set file $folder/8_eco_guard.corrections
+  if {![file readable $file]} {
+    utl::error FLW 148 "no block clock corrections from the guard ($file)"
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line block corner value
+    dict set ::block_clock_corrections $block $corner $value
+  }
+  close $channel
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || ![dict exists $::env(BLOCK_INSERTION_DELAY) [[$inst getMaster] getName]]} continue
+  foreach corner {slow fast} {
+    if {![dict exists $::block_clock_corrections [$inst getName] $corner]} {
+      if {$::env(ECO_GUARD_TCL) ne ""} {
+        utl::error FLW 149 "no block clock correction for [$inst getName] at $corner"
+      }
+      dict set ::block_clock_corrections [$inst getName] $corner 0.0
+    }
+  }
+}
 set sized [fit_block_clocks $::env(ECO_BLOCK_CLOCK_TARGET) $::env(ECO_BLOCK_CLOCK_TOLERANCE) $::env(ECO_BLOCK_CLOCK_SIZES)]
 utl::info FLW 79 "round $round: $sized block clock repeaters sized or added"
 

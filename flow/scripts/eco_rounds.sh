@@ -1,6 +1,7 @@
 #!/bin/bash
 # rounds of the ECO stage on a copy of the routed database; with a guard script, the blocks' clocks are
-# judged after the last round, and one more round is made where they are outside
+# measured flat ahead of each repair, for its fit, and judged after the last round, with one more round
+# where they are outside
 set -u
 folder=$LEVEL_DIR
 work=$folder/8_eco_work.odb
@@ -28,6 +29,11 @@ while true; do
   if [ $round -eq "$ECO_ROUNDS" ] || grep -qxE 'clean|stalled' "$folder/8_eco.status"; then
     break
   fi
+  # the guard's flat measurement corrects the fit of the blocks' clock chains in the repair
+  if [ -n "${ECO_GUARD_TCL:-}" ]; then
+    run guard $round "$ECO_GUARD_TCL"
+    cp "$folder/reports/8_eco_guard.rpt" "$folder/logs/8_eco_guard_$round.rpt"
+  fi
   run repair $round "$FLOW_SCRIPTS/eco.tcl"
   run route $round "$FLOW_SCRIPTS/eco_route.tcl"
   round=$((round + 1))
@@ -37,6 +43,7 @@ tail -1 "$folder/8_eco.status"
 # a miss after one more round keeps the database: the layout goes on, and make signoff fails on the report
 if [ -n "${ECO_GUARD_TCL:-}" ]; then
   run guard $round "$ECO_GUARD_TCL"
+  cp "$folder/reports/8_eco_guard.rpt" "$folder/logs/8_eco_guard_$round.rpt"
   if grep -qx outside "$folder/8_eco_guard.status"; then
     echo "block clocks outside the limit after round $round, one more round"
     run repair $round "$FLOW_SCRIPTS/eco.tcl"
@@ -44,6 +51,7 @@ if [ -n "${ECO_GUARD_TCL:-}" ]; then
     round=$((round + 1))
     run measure $round "$FLOW_SCRIPTS/eco.tcl"
     run guard $round "$ECO_GUARD_TCL"
+    cp "$folder/reports/8_eco_guard.rpt" "$folder/logs/8_eco_guard_$round.rpt"
   fi
   tail -1 "$folder/reports/8_eco_guard.rpt"
 fi

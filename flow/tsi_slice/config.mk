@@ -115,6 +115,8 @@ export ECO_ROUNDS = 5
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MEND_SETUP_ROOM = 100
+# a delay cell on a path short of setup is sized down a step where the path keeps this much hold slack at the fast corner
+export ECO_TRIM_HOLD_ROOM = 15
 # buffers that the ECO sizes up on paths that its repair leaves short of setup (clock-gate enables)
 export ECO_SETUP_LADDER = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -139,24 +139,28 @@ export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MEND_SETUP_ROOM = 100
+# a delay cell on a path short of setup is sized down a step where the path keeps this much hold slack at the fast corner
+export ECO_TRIM_HOLD_ROOM = 15
 # buffers that the ECO sizes up on paths that its repair leaves short of setup (clock-gate enables)
 export ECO_SETUP_LADDER = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # slice pins whose registers come out more than the tolerance off the target against the top's on the
 # routed wires have their clock repeaters sized in these steps; the specification allows 30 ps. The
-# slice's clock report gives its insertion with a BUFx4 driving its port, and behind the top's chains
-# flat timing of the closure rebuild measured it 13 to 30 ps shorter at SS and 2 to 10 ps at FF, so
-# the fit aims 10 ps late on the report's figures
-export ECO_BLOCK_CLOCK_TARGET = 10
-export ECO_BLOCK_CLOCK_TOLERANCE = 8
+# estimate (the pin's arrival and the slice's insertion from its clock report) is corrected by the
+# guard's flat measurement of the round, so the fit aims at the centre, on the mean of SS and FF
+export ECO_BLOCK_CLOCK_TARGET = 0
+export ECO_BLOCK_CLOCK_TOLERANCE = 6
 export ECO_BLOCK_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export ECO_LEVEL_TCL = $(TSI_ROOT)/flow/scripts/eco_blocks.tcl
-# after the last round the slices' registers must sit within 30 ps of the top's at SS, FF and TT, less
-# this margin for what the abstracts' insertion delays leave out against flat timing
+# ahead of each repair and after the last round, the slices' registers are measured against the top's by
+# flat timing of the ECO's database and extraction with the slice's final netlist and extraction, at SS,
+# FF and TT; after the last round they must sit within 30 ps less this margin, which covers the final
+# stage's extraction against the ECO's (the same extractor on the same database)
 export ECO_GUARD_TCL = $(TSI_ROOT)/flow/scripts/eco_guard.tcl
-export ECO_BLOCK_CLOCK_MARGIN = 5
+export ECO_BLOCK_CLOCK_MARGIN = 2
+export GUARD_SLICE_DIR = $(SLICE_VIEWS)
 ECO_LEVEL_VARS = ECO_BLOCK_CLOCK_TARGET ECO_BLOCK_CLOCK_TOLERANCE ECO_BLOCK_CLOCK_SIZES BLOCK_INSERTION_DELAY BLOCK_INSERTION_SLOW \
-  BLOCK_INSERTION_TYPICAL ECO_BLOCK_CLOCK_MARGIN
+  BLOCK_INSERTION_TYPICAL ECO_BLOCK_CLOCK_MARGIN GUARD_SLICE_DIR
 export ECO_SLEW_MARGIN = 10
 # the library's slew limit, and the repeater put halfway along a long wire that extraction finds over it
 export ECO_MAX_SLEW = 320

@@ -24,6 +24,7 @@ guard() {
   local name=$1
   shift
   GUARD_ODB="$top/final.odb" GUARD_SPEF="$top/final.spef" GUARD_REPORT="$out/$name.rpt" GUARD_STATUS="$out/$name.status" \
+    GUARD_CORRECTIONS="$out/$name.corrections" GUARD_DIR="$out/$name" \
     make --no-print-directory -f "$root/flow/flow.mk" LEVEL=tsi_top "DONT_USE_CELLS=$dont_use" "$@" \
     tcl SCRIPT="$root/flow/scripts/eco_guard.tcl" LOG="guard_case_$name" > "$out/$name.out" 2>&1
 }
