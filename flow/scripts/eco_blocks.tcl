@@ -35,6 +35,15 @@ proc resize_held {buffer master} {
   $buffer setDoNotTouch $held
 }
 
+proc refresh_parasitics {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+  worst_slack -max -scene slow
+}
+
 proc fit_block_clocks {target tolerance sizes} {
   lassign [::clock_arrival::measure clk] name pins means
   set count 0
@@ -76,6 +85,9 @@ proc fit_block_clocks {target tolerance sizes} {
         lassign [$iterm getAvgXY] found x y
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         set name block_clock_[$inst getName]_$added
+        # a repeater inserted after resizes stopped on an inconsistent parasitics state (EST-0104), so the
+        # estimates and the extracted wires are read again before each insertion
+        refresh_parasitics
         insert_buffer -buffer_cell [lindex $sizes 0] -net [[$iterm getNet] getName] -load_pins [list $pin] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
         # the new repeater is the pin's driver now; the tool may suffix the names that it was given
