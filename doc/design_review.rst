@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild, DR-29 to DR-34 in the hand-off of release 1.0 as its integrator would read it, and DR-35 to DR-39 in a review of the plan for release 1.1. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild, DR-29 to DR-34 in the hand-off of release 1.0 as its integrator would read it, DR-35 to DR-39 in a review of the plan for release 1.1, DR-40 in the sign-off of the spares build, and DR-41 and DR-42 in the clean builds of release 1.1. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +204,13 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - Cause: ``global_route -end_incremental`` takes the detailed wires of every net when it ends (16,145 wires before it, none after, in a probe of round 0), so the router starts from nothing. Keeping the wires (set aside around the global route) left the router without an access point on a register pin of the input strip (DRT-1231), and holding the routed nets as special wiring crashed the router as it wrote the access points back. The stage keeps the full route for now, at 8 threads and with the router in a session of its own.
      - the ECO logs of both levels (round times printed by flow/scripts/eco_rounds.sh)
-     - open: cause found, rounds take 18 to 24 minutes (slice) and 11 minutes (top) at 8 threads, run record Spares pass
+     - missed after four trials: the three of run record Spares pass and a route from the DEF with every routed net held as special wiring (run record Release 1.1 build), which routed a round of 211 open nets clean in 717 s at 3 threads without crashing but was not taken through sign-off or into the flow. A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15 (73 to 75 minutes at 4 threads in release 1.0)
    * - DR-33
      - The Makefile built at 4 threads, the release at 8, and the routers' results differ with the thread count: at 4 threads the top's first ECO measure read setup +1.6 ps and hold +0.7 ps, against +34.8 and +2.6 ps in the release build, and a release needed five invocations of ``make signoff``.
      - serious
      - The Makefile's default is 8 threads, the count that the release is built at (``NUM_CORES ?= 8`` in flow/flow.mk and in scripts/signoff.sh).
      - one uninterrupted ``make signoff`` from a clean clone at 8 threads
-     - open: the uninterrupted build was not run in this pass
+     - partly: ``make signoff`` ran twice from a fresh clone at 8 threads, uninterrupted; the slice came out the same in both, figure for figure, but neither build completed the top (run record Release 1.1 build)
    * - DR-34
      - The top's VSS drop was 2.29% against its 2.3% share, with no margin for the budgeted SRAM power.
      - moderate
@@ -220,9 +220,9 @@ Each row is a fault found by review, with the case that shows it, its fix and th
    * - DR-35
      - The top's ECO fitted the slice-pin clock chains on estimated wires with no guard of its own: slice 1 moved 41 ps between rounds, and only flat timing would have caught a last fit that missed. A guard on the fit's own tolerance would fail layouts inside the 30 ps limit (the slices sat about +7, -6, -5 and -17 ps in release 1.0) and leave no final database.
      - serious
-     - After its last round the top's ECO measures each slice's registers against the top's on the last extraction at SS, FF and TT (flow/scripts/eco_guard.tcl), against 30 ps less a stated margin of 5 ps. On a miss it makes one more fit, route and repair round; if a slice is still outside, the database is kept, the figures are written, and the make signoff step slice_clocks fails while the other steps run.
-     - the top's ECO guard report (build/tsi_top/reports/8_eco_guard.rpt), the make signoff step slice_clocks, and tests/cases/eco_guard, in which the guard fails with 0.1 ps of limit left; flat timing
-     - open: the guard passed (worst -20.6 ps at SS) but flat timing put slice 1 45.3 ps early at SS, so the margin of 5 ps does not cover the 11 to 27 ps by which flat timing reads the slices earlier than the guard at SS, run record Spares pass
+     - The top's ECO measures each slice's registers against the top's by flat timing of its own database and extraction with the slice's final netlist and extraction, at SS, FF and TT (flow/scripts/eco_guard.tcl, which runs scripts/flat_timing.sh in function mode), ahead of each repair and after the last round. Ahead of a repair, the difference between the flat figures and the abstract's estimate (the pin's arrival plus the slice's insertion from its clock report) corrects the fit of the slice-pin chains, which aims at the centre of SS and FF. After the last round the figures must lie within 30 ps less a stated margin of 2 ps (the final stage's extraction against the ECO's); on a miss the stage makes one more fit, route and repair round, and if a slice is still outside, the database is kept, the figures are written, and the make signoff step slice_clocks fails while the other steps run.
+     - the top's ECO guard report (build/tsi_top/reports/8_eco_guard.rpt, one copy a round in build/tsi_top/logs), the make signoff step slice_clocks, tests/cases/eco_guard, in which the guard fails with 0.1 ps of limit left; flat timing
+     - partly: in the second clean build the guard read the slices 7 of 12 figures outside before round 0 and 2 after it, with slice 1 40 ps past the fit's aim (DR-41), and all within 13 ps of the top after round 1; the route of the last round then failed (DR-42), so no final top was made and flat timing was not run on one (run record Release 1.1 build). On the spares build's final top the guard gave flat timing's figures exactly and failed as flat timing had
    * - DR-36
      - A spare flip-flop clocked from the tree fails a check that wants every spare input tied, and the chain check wants every scan flop on a chain, so spare flops would fail one check or the other.
      - serious
@@ -240,10 +240,28 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The ECO's routing and the thread count were taken first, the top's grid was found on the placed top against fixed slice views, the spares were built by level builds that keep their stamps, and one clean build ends the release.
      - the ECO round times before and after (DR-32)
-     - partly: the ECO's cause was found first and the grid on fixed views, the level builds kept their stamps; the clean build was not run in this pass
+     - partly: two clean builds were run; the first stopped in the top's ECO on EST-0104 and the second on a router short in the top's last ECO round, so release 1.1 has no complete build (run record Release 1.1 build)
    * - DR-39
      - Release runs made before runs/signoff.csv is recorded from the new build fail the record check, since the spares change both levels' cell counts, area and power, as the top's did in release 1.0.
      - minor
      - runs/signoff.csv is recorded from the clean build's sign-off runs and committed by itself, then ``signoff run --release`` runs on the slice and then on the top, one at a time.
      - both release runs
-     - open: the clean build and the release runs of release 1.1 were not made in this pass
+     - open: no clean build completed, so runs/signoff.csv was not recorded from one and the release runs of release 1.1 were not made; the slice's cell area in runs/signoff.csv was renewed from the spares build
+   * - DR-40
+     - The slice's write-bus inputs missed setup by 16.2 ps at SS in sign-off of the spares build, where the ECO had read +4.9 ps on the same paths. The constraints' ``at_mean_arrival`` chooses the register that its port budgets count from when the constraints are read, and the ECO read them before the extracted parasitics: it chose ``u_bank3/address[10]``, whose extracted arrival at SS is 387.3 ps, where sign-off chose ``u_bank0/write_word[57]`` at 408.4 ps, so the input budget was 21 ps too easy. The same paths each carried two HB4 delay cells, with 70.6 ps of hold slack at FF once timed from the extracted reference.
+     - serious
+     - The ECO reads the constraints again once the extraction is read, and the extraction again after them (``read_extraction`` in flow/scripts/eco.tcl); the reference is then the register nearest the mean at SS and FF together, 413.1 ps at SS on that build. Ahead of the setup repair, a delay cell on a path short of setup is sized down a step, in up to four passes, where the path keeps 15 ps of hold slack at FF (``trim_hold_cells``), since the setup repair neither removes nor resizes the delay cells; taking the cell out broke the incremental global route (GRT-0703).
+     - the slice's ECO logs (FLW-0143 names the reference, FLW-0144 counts the cells sized down) and sign-off slack of the slice
+     - passes: the slice's ECO ended clean after two rounds (+0.5 ps setup, +3.1 ps hold), and its sign-off in both clean builds ended SIGNOFF PASS with setup +4.9 ps at SS and hold +3.1 ps at FF (run record Release 1.1 build)
+   * - DR-41
+     - The top's fit of the slice-pin chains is judged on the extracted wires of the round before, but the ECO's route takes up every net again, the chains' too. In the second clean build the fit sized five of slice 1's seven repeaters up to move it 52 ps earlier on its estimate; the route made the slice pin 107 ps earlier at SS, 36 ps more than the same sizes give on the wires before the route, and the slice landed 40 ps past its aim.
+     - serious
+     - The guard measures after every round and the next fit corrects it; the fit's remaining error is that of the route, so the stage needs one round more for each large fit. The cause is the ECO's full route (DR-32).
+     - the guard's reports of each round (build/tsi_top/logs/8_eco_guard_N.rpt)
+     - open: in the second clean build the slices were within 13 ps after the second fit, run record Release 1.1 build
+   * - DR-42
+     - The top's last ECO round of the second clean build ended its route with one short on M6, which the router kept through its 30 iterations, between the wire of ``net10291`` into ``u_slice0/wbus_data[259]`` and the slice's obstruction at its west edge, so the stage failed and no final top was made. Each round routes the whole top again (DR-32), so any round can end on such a marker.
+     - serious
+     - RETRYFIX
+     - RETRYCOV
+     - open

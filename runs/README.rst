@@ -146,3 +146,43 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - pass
      - 2,177.0
      - spares-pass.rst
+   * - release 1.1, first clean build
+     - slice
+     - sign-off (make signoff step signoff_slice: SIGNOFF PASS)
+     - +4.9
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 2,481.0
+     - release-1-1.rst
+   * - release 1.1, first clean build
+     - top
+     - ECO round 0 repair (stopped on EST-0104); the flow's measure of the routed top
+     - -40.6
+     - not read
+     - -7.0
+     - 0
+     - not run
+     - not read
+     - release-1-1.rst
+   * - release 1.1, second clean build
+     - slice
+     - sign-off (make signoff step signoff_slice: SIGNOFF PASS)
+     - +4.9
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 2,481.0
+     - release-1-1.rst
+   * - release 1.1, second clean build
+     - top
+     - ECO round 2 route (stopped on one router short); the flow's measure before that round
+     - -8.5
+     - not read
+     - +4.7
+     - 0
+     - one router short
+     - not read
+     - release-1-1.rst

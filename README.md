@@ -48,17 +48,22 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 **Release 1.0** is commit 1c5837a with the build of `make signoff` from a clean clone (run record "Closure pass 2"), on which `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included). The table above gives that build's figures.
 
-**Release 1.1 is not declared.** The work towards it is recorded in run record "Spares pass" (runs/spares-pass.rst), whose build was made by level targets at 8 threads in one build folder, at commits a68b001 to 5917454, with the steps of `make signoff` run one at a time:
+**Release 1.1 is not declared.** Its work is in main, but no clean build of it has completed. Two uninterrupted runs of `make signoff` from a fresh clone at 8 threads were made (run record "Release 1.1 build", runs/release-1-1.rst), at commits 881cc2c and f9858a5; both built the slice and signed it off, and both stopped in the top's ECO, so neither gave a final top, and neither runs/signoff.csv nor the release runs of release 1.1 were made from them.
 
-- Spare cells are in both final layouts (specification, Spare cells): 290 spares in the slice (1.73% of its 16,761 standard cells) and 230 at the top (1.68% of 13,710), with their check in the floorplan check and ten spoiled cases that each fail it (tests/cases/spares). Both final databases pass the check.
-- The testbench checks the response time of every AXI access and the outcome of every access that a reset cuts off. Two of the five surviving mutants are killed (slice and top 29 of 30 after); run_4 and page_3 are equivalent where the slice is used and the register file's abandoned flag only delays a ready that the interface bounds from below (tb/mutants.rst).
-- The top's grid has M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um, where the slices' supply connections were the worst nodes of both rails. OpenROAD's analysis of the placed top gave 1.13% VDD and 1.00% VSS against 2.09% and 2.26% before. Sign-off's drop of the routed top is now 1.68% VDD and 1.54% VSS against 2.3% (2.13% and 2.29% in release 1.0); its worst node moved to the west strip beside the aligner buffers (12.3, 170.9 um).
-- The top's ECO judges the slices' clocks after its last round (flow/scripts/eco_guard.tcl); in this build it passed with the slices at -11.6 to +13.7 ps of the top's registers, but flat timing then put slice 1 45.3 ps early at SS (limit 30), so the guard's 5 ps margin does not cover the difference between the slice's clock report and flat timing.
-- The cause of the slow ECO rounds is found (the incremental global route drops every detailed wire, so each round routes the whole block), but no way of keeping the wires worked here; a round still takes 18 to 24 minutes at 8 threads, against 73 to 75 minutes at 4 threads before. The Makefile now builds at 8 threads.
+What release 1.1 changes since 1.0, and where each part stands:
 
-Sign-off of this build: `tsi_slice` ends SIGNOFF OPEN (27 passed; open: slack, record): setup misses by 16.2 ps at SS on 239 write-bus input registers, because the ECO judged those paths against a reference register 21 ps earlier than sign-off's, and the record figures moved with the spares (signoff/pending). Hold passes at +2.1 ps, IR drop 0.52% on each rail, 41.6 mW. `tsi_top` ends SIGNOFF OPEN with 29 checks passed and levels open only because the slice is open: setup +11.1 ps, hold +5.4 ps, 193.1 mW with its slices, the DRC deck clean, record within its tolerances. Flat timing passes setup and hold in both modes at SS, FF and TT (func SS setup +1.3 ps, hold at FF +2.1 ps) and fails on slice 1's clock offset at SS.
+- Spare cells in both layouts (specification, Spare cells): 290 in the slice and 230 at the top in the spares build (run record "Spares pass"), with their check in the floorplan check and spoiled cases that each fail it (tests/cases/spares). In both clean builds the slice's spares passed the check (make signoff step spares_slice); the top's were not checked, having no final top.
+- Testbench: the response time of every AXI access and the outcome of every access that a reset cuts off are checked; two of the five surviving mutants are killed and the other three written up (tb/mutants.rst; slice and top 29 of 30 in the spares build).
+- Top grid: M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um; sign-off's drop on the spares build's routed top was 1.68% VDD and 1.54% VSS against 2.3% (release 1.0: 2.13% and 2.29%).
+- ECO: it reads the constraints again on its extraction, so its port budgets count from the register that the extracted clock puts nearest the mean, and it sizes down delay cells on setup-short paths that keep 15 ps of hold (review row DR-40). This closed the slice's input setup miss of the spares build (-16.2 ps): in both clean builds `tsi_slice` ended **SIGNOFF PASS** in make signoff (28 passed; setup +4.9 ps at SS, hold +3.1 ps at FF, 41.6 mW, IR drop 0.53%, 16,762 standard cells with its spares).
+- Slice clocks at the top: the ECO's guard measures the slices by flat timing of its own database ahead of every repair and after the last round, and the fit corrects its estimate by it (DR-35). In the second clean build the guard found the slices within 13 ps of the top's registers at SS, FF and TT after the second round's fit, but the first fit landed slice 1 40 ps past its aim, because the ECO's route takes up the chains' wires again (DR-41).
+- The thread count is pinned at 8, and the slice came out the same in both clean builds, figure for figure.
 
-Open: the uninterrupted `make signoff` from a fresh clone at the pinned thread count, the new runs/signoff.csv and the release runs of release 1.1; the slice's input setup miss; the slice clock offset at SS and the guard's margin; an ECO round that takes minutes.
+Open, said plainly:
+
+- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42). No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
+- An ECO round does not take minutes: the incremental global route takes every detailed wire, and four ways of keeping them were tried (DR-32). A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15, against 73 to 75 minutes at 4 threads in release 1.0.
+- runs/signoff.csv still holds release 1.0's figures but for the slice's cell area, which was renewed from the spares build; the record check of the slice passed in both clean builds.
 
 ## Use
 
