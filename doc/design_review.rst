@@ -262,6 +262,6 @@ Each row is a fault found by review, with the case that shows it, its fix and th
    * - DR-42
      - The top's last ECO round of the second clean build ended its route with one short on M6, which the router kept through its 30 iterations, between the wire of ``net10291`` into ``u_slice0/wbus_data[259]`` and the slice's obstruction at its west edge, so the stage failed and no final top was made. Each round routes the whole top again (DR-32), so any round can end on such a marker.
      - serious
-     - RETRYFIX
-     - RETRYCOV
-     - open
+     - When markers remain after the ECO's route, the stage takes down the wires of the nets that the router's report names and routes once more (flow/scripts/eco_route.tcl, FLW-0150). The same was done by hand on the second build's kept database (8_eco_failed.odb): the wire of ``net10291`` taken down, one more route at 6 threads, no marker left after 850 s.
+     - the top's ECO route logs of the next clean build
+     - open: the second route is in the stage since commit 6112063 and has not run in a build; the hand-routed database was not carried on to a final top

@@ -100,7 +100,7 @@ The stage's failure stopped the top's layout, so every step of ``make signoff`` 
 
 Round 1's guard shows the fit on slice 1 moving the slice 40 ps past its aim, as on the copy of the first build; round 2's guard, after a fit that moved slice 1 back by 46 ps, found all four slices within 13 ps of the top at SS, FF and TT.
 
-RETRY2
+The kept database was routed once more by hand in a scratch folder at 6 threads, with the wire of ``net10291`` taken down first: the router's markers went 57 after its first iteration, then down to 0, in 850 s. That second route is now a step of the ECO's route stage, for any marker that a route leaves (review row DR-42); no build has run it yet, and the hand-routed database was not carried on to a final top or signed off.
 
 ECO routing time
 ----------------

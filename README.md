@@ -61,7 +61,7 @@ What release 1.1 changes since 1.0, and where each part stands:
 
 Open, said plainly:
 
-- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42). No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
+- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker, and the ECO's route stage now does the same (commit 6112063, not yet run in a build). No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
 - An ECO round does not take minutes: the incremental global route takes every detailed wire, and four ways of keeping them were tried (DR-32). A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15, against 73 to 75 minutes at 4 threads in release 1.0.
 - runs/signoff.csv still holds release 1.0's figures but for the slice's cell area, which was renewed from the spares build; the record check of the slice passed in both clean builds.
 
