@@ -43,7 +43,7 @@ Its sign-off (the make signoff step signoff_slice, ``signoff run signoff/tsi_sli
 
 The top's guard ahead of round 0's repair read the slices at -73.2, +42.9, -23.0 and -33.5 ps at SS (flat), the tree's fit on estimated wires being that far off, and the abstract's estimate 16.7 to 33.2 ps later at SS than flat timing.
 
-The fit's failure was repeated on a copy of the first build's top with the fix (a reread before each insertion): the fit then ended, slice 0 from -43.5 to +4.5 ps and slice 1 from +48.0 to -4.5 ps on its corrected estimate (mean of SS and FF). That copy was routed and measured at 4 threads: slices 0, 2 and 3 came out within 13 ps of the fit's figures, but slice 1 at -63.6 ps at SS and -26.5 ps at FF, 40 ps earlier than the fit had it. Its chain of seven repeaters had five of them sized up (BUFx4 to BUFx6f, BUFx8 to BUFx12); timed on the routed chain's extraction before the route, those sizes give 326.3 ps of arrival at the slice pin at SS, and after the route the pin arrives at 290.4 ps. The difference is the routing of the chain's nets, which the ECO's route takes up again with every other net (DR-32).
+The repair of round 0 was run again on a copy of the first build's top with the fix (a reread before each insertion): the fit then ended, slice 0 from -43.5 to +4.5 ps and slice 1 from +48.0 to -4.5 ps on its corrected estimate (mean of SS and FF). That copy was routed and measured at 4 threads: slices 0, 2 and 3 came out within 14 ps of the fit's figures, but slice 1 at -63.6 ps at SS and -26.5 ps at FF, 40 ps earlier than the fit had it. Its chain of seven repeaters had five of them sized up (BUFx4 to BUFx6f, BUFx8 to BUFx12); timed on the routed chain's extraction before the route, those sizes give 326.3 ps of arrival at the slice pin at SS, and after the route the pin arrives at 290.4 ps. The difference is the routing of the chain's nets, which the ECO's route takes up again with every other net (DR-32).
 
 Second build (commit f9858a5)
 -----------------------------
