@@ -8,7 +8,7 @@ Changes since the spares build
 
 - The ECO reads the constraints again on its extraction, and the extraction again after them, so that ``at_mean_arrival`` chooses the register that the port budgets count from on extracted clocks (DR-40). On the spares build's final slice the reference moved from ``u_bank3/address[10]`` to the spare flop ``spare_group0_0_9``, and the write-bus input paths read -20.9 ps at SS, where the ECO had read +4.9 ps and sign-off -16.2 ps.
 - Ahead of the setup repair, the ECO sizes down a step each delay cell on a path short of setup whose path keeps 15 ps of hold slack at FF (up to four passes). Those paths carried two HB4 cells each, with 70.6 ps of hold slack at FF. Taking the cell out with ``remove_buffers`` stopped the incremental global route (GRT-0703), so the cell is sized instead.
-- The top's guard measures the slices' clocks by flat timing of the ECO's own database and extraction with the slice's final netlist and extraction (scripts/flat_timing.sh in function mode, SS, FF and TT), ahead of every repair and after the last round. Ahead of a repair, flat less the abstract's estimate corrects the fit of the slice-pin chains, which now aims at 0 ps (the mean of SS and FF) within 6 ps. The margin is 2 ps. On the spares build's final top the guard gave the flat timing figures exactly (slice 1 -45.3 ps at SS) and failed, as flat timing had; the abstract's estimate there was 11 to 33 ps late at SS, which is about the BUFx4 that the slice's constraints put at its clock port (42 ps at SS, 22 ps at FF in the slice's own timing) and that the top's chain replaces.
+- The top's guard measures the slices' clocks by flat timing of the ECO's own database and extraction with the slice's final netlist and extraction (scripts/flat_timing.sh in function mode, SS, FF and TT), ahead of every repair and after the last round. Ahead of a repair, flat less the abstract's estimate corrects the fit of the slice-pin chains, which now aims at 0 ps (the mean of SS and FF) within 6 ps. The margin is 2 ps. On the spares build's final top the guard gave the flat timing figures exactly (slice 1 -45.3 ps at SS) and failed, as flat timing had; the abstract's estimate there was 11 to 33 ps late at SS, which is about the BUFx4 that the slice's constraints put at its clock port (42 ps at SS, 22 ps at FF in the slice's own timing) and that the top's chain replaces. Its spoiled case (tests/cases/eco_guard, a margin that leaves 0.1 ps) was run on the same top with the new guard and failed, 12 of 12 figures outside, as it should.
 - runs/signoff.csv: the slice's cell area renewed from the spares build (``signoff run --only placement --record``), since the spares add 2.3% and the record allows 2%.
 - After the first build: the fit reads the estimates and the extraction again before each repeater that it inserts (below).
 
