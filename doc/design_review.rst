@@ -202,15 +202,15 @@ Each row is a fault found by review, with the case that shows it, its fix and th
    * - DR-32
      - An ECO round that changed 16 cells routed the whole slice: 73 and 75 minutes a round at 4 threads, with 3,744 markers after the router's first iteration, as many as the slice's first route.
      - serious
-     - Cause: ``global_route -end_incremental`` takes the detailed wires of every net when it ends (16,145 wires before it, none after, in a probe of round 0), so the router starts from nothing. Keeping the wires (set aside around the global route) left the router without an access point on a register pin of the input strip (DRT-1231), and holding the routed nets as special wiring crashed the router as it wrote the access points back. The stage keeps the full route for now, at 8 threads and with the router in a session of its own.
+     - Cause: ``global_route -end_incremental`` takes the detailed wires of every net when it ends (16,145 wires before it, none after, in a probe of round 0), so the router starts from nothing. Keeping the wires (set aside around the global route) left the router without an access point on a register pin of the input strip (DRT-1231), and holding the routed nets as special wiring crashed the router as it wrote the access points back. The stage keeps the full route for now, at 8 threads and with the router in a session of its own. A fifth look (run record Release 1.1 build, section ECO routing time) found that it is the ECO's own ``pin_access`` ahead of the end of the global route that takes the wires, not the global route alone; with it moved after the global route only the 211 changed nets of a slice round were open, but the router's iterations took as long (825 s for the first at 6 threads, against 786 s at 8 for the full route), its threads setting up every worker region, and the route stopped on DRT-1231 as before.
      - the ECO logs of both levels (round times printed by flow/scripts/eco_rounds.sh)
-     - missed after four trials: the three of run record Spares pass and a route from the DEF with every routed net held as special wiring (run record Release 1.1 build), which routed a round of 211 open nets clean in 717 s at 3 threads without crashing but was not taken through sign-off or into the flow. A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15 (73 to 75 minutes at 4 threads in release 1.0)
+     - missed after five trials: the three of run record Spares pass, a route from the DEF with every routed net held as special wiring (run record Release 1.1 build), which routed a round of 211 open nets clean in 717 s at 3 threads without crashing but was not taken through sign-off or into the flow, and the wires kept by moving ``pin_access`` after the global route, which saved markers but not time and stopped on DRT-1231. A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15 on the machine of the first two clean builds (73 to 75 minutes at 4 threads in release 1.0), and 42 to 47 minutes and 36 minutes on the slower one of the third
    * - DR-33
      - The Makefile built at 4 threads, the release at 8, and the routers' results differ with the thread count: at 4 threads the top's first ECO measure read setup +1.6 ps and hold +0.7 ps, against +34.8 and +2.6 ps in the release build, and a release needed five invocations of ``make signoff``.
      - serious
      - The Makefile's default is 8 threads, the count that the release is built at (``NUM_CORES ?= 8`` in flow/flow.mk and in scripts/signoff.sh).
      - one uninterrupted ``make signoff`` from a clean clone at 8 threads
-     - partly: ``make signoff`` ran twice from a fresh clone at 8 threads, uninterrupted; the slice came out the same in both, figure for figure, but neither build completed the top (run record Release 1.1 build)
+     - partly: ``make signoff`` ran twice from a fresh clone at 8 threads, uninterrupted; the slice came out the same in both, figure for figure, but neither build completed the top. A third, on a new and slower machine, repeated the second figure for figure as far as it ran (the slice to its abstracts, the top's ECO into round 2) and is stopped by hand with the working session, since at that machine's pace a build takes about eight and a half hours (run record Release 1.1 build)
    * - DR-34
      - The top's VSS drop was 2.29% against its 2.3% share, with no margin for the budgeted SRAM power.
      - moderate
@@ -240,7 +240,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The ECO's routing and the thread count were taken first, the top's grid was found on the placed top against fixed slice views, the spares were built by level builds that keep their stamps, and one clean build ends the release.
      - the ECO round times before and after (DR-32)
-     - partly: two clean builds were run; the first stopped in the top's ECO on EST-0104 and the second on a router short in the top's last ECO round, so release 1.1 has no complete build (run record Release 1.1 build)
+     - partly: three clean builds were run; the first stopped in the top's ECO on EST-0104, the second on a router short in the top's last ECO round, and the third is stopped by hand with the working session in the top's ECO round 2, so release 1.1 has no complete build (run record Release 1.1 build)
    * - DR-39
      - Release runs made before runs/signoff.csv is recorded from the new build fail the record check, since the spares change both levels' cell counts, area and power, as the top's did in release 1.0.
      - minor
@@ -262,6 +262,6 @@ Each row is a fault found by review, with the case that shows it, its fix and th
    * - DR-42
      - The top's last ECO round of the second clean build ended its route with one short on M6, which the router kept through its 30 iterations, between the wire of ``net10291`` into ``u_slice0/wbus_data[259]`` and the slice's obstruction at its west edge, so the stage failed and no final top was made. Each round routes the whole top again (DR-32), so any round can end on such a marker.
      - serious
-     - When markers remain after the ECO's route, the stage takes down the wires of the nets that the router's report names and routes once more (flow/scripts/eco_route.tcl, FLW-0150). The same was done by hand on the second build's kept database (8_eco_failed.odb): the wire of ``net10291`` taken down, one more route at 6 threads, no marker left after 850 s.
+     - While markers remain after the ECO's route, the stage routes again, up to three times, each time with a new seed: the first retry takes down the wires of the nets that the router's report names, the second and third also those of every net with a pin within 5 and then 10 um of a marker (flow/scripts/eco_route.tcl, FLW-0150; commit 18dedf1). One retry was not enough: done by hand on the second build's kept database (8_eco_failed.odb) with the wire of ``net10291`` taken down, one more route at 6 threads left no marker after 850 s, but the single retry of commit 6112063, run on a copy of the same database in the stage at 4 threads, kept the same short through its 30 iterations.
      - the top's ECO route logs of the next clean build
-     - open: the second route is in the stage since commit 6112063 and has not run in a build; the hand-routed database was not carried on to a final top
+     - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design; the third clean build, which repeated the second figure for figure, had not ended its route of round 2 when this was written and is stopped with the working session, so they have not run on this project's databases; the hand-routed database was not carried on to a final top

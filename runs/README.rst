@@ -186,3 +186,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - one router short
      - not read
      - release-1-1.rst
+   * - release 1.1, third clean build
+     - slice
+     - layout with abstracts (make signoff had not reached its sign-off when the record was written); the flow's measure before ECO round 2
+     - +0.5
+     - not read
+     - +3.1
+     - 0
+     - 0 router violations
+     - not read
+     - release-1-1.rst
+   * - release 1.1, third clean build
+     - top
+     - ECO round 2's route (running when the record was written; stopped with the working session); the flow's measure before round 2
+     - -8.5
+     - not read
+     - +4.7
+     - 0
+     - not run
+     - not read
+     - release-1-1.rst

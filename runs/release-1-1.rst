@@ -11,6 +11,7 @@ Changes since the spares build
 - The top's guard measures the slices' clocks by flat timing of the ECO's own database and extraction with the slice's final netlist and extraction (scripts/flat_timing.sh in function mode, SS, FF and TT), ahead of every repair and after the last round. Ahead of a repair, flat less the abstract's estimate corrects the fit of the slice-pin chains, which now aims at 0 ps (the mean of SS and FF) within 6 ps. The margin is 2 ps. On the spares build's final top the guard gave the flat timing figures exactly (slice 1 -45.3 ps at SS) and failed, as flat timing had; the abstract's estimate there was 11 to 33 ps late at SS, which is about the BUFx4 that the slice's constraints put at its clock port (42 ps at SS, 22 ps at FF in the slice's own timing) and that the top's chain replaces. Its spoiled case (tests/cases/eco_guard, a margin that leaves 0.1 ps) was run on the same top with the new guard and failed, 12 of 12 figures outside, as it should.
 - runs/signoff.csv: the slice's cell area renewed from the spares build (``signoff run --only placement --record``), since the spares add 2.3% and the record allows 2%.
 - After the first build: the fit reads the estimates and the extraction again before each repeater that it inserts (below).
+- After the second build: while markers remain after the ECO's route, the stage routes again up to three times with a new seed each time, the first retry with the wires of the nets that the markers name taken down, the later ones also those of every net with a pin within 5 and then 10 um of a marker (commit 18dedf1, review row DR-42). It was run on the gcd example of OpenROAD-flow-scripts, globally routed by that flow at 4 threads, with the stage's router stopped after its first iteration (``DETAILED_ROUTE_END_ITERATION=0``) so that markers remained: the three retries ran with seeds 43, 44 and 45, took down the wires of 28, 441 and 441 nets, and the stage failed on the 259 markers left (FLW-0094), as it should. It has not run on this project's databases (third build, below).
 
 First build (commit 881cc2c)
 ----------------------------
@@ -102,6 +103,42 @@ Round 1's guard shows the fit on slice 1 moving the slice 40 ps past its aim, as
 
 The kept database was routed once more by hand in a scratch folder at 6 threads, with the wire of ``net10291`` taken down first: the router's markers went 57 after its first iteration, then down to 0, in 850 s. That second route is now a step of the ECO's route stage, for any marker that a route leaves (review row DR-42); no build has run it yet, and the hand-routed database was not carried on to a final top or signed off.
 
+Third build (commit 18dedf1)
+----------------------------
+
+Started 2026-12-26 02:30:06 UTC from a fresh clone with an empty build folder, at 8 threads, on a machine of the same kind as before but new to the project (15 cores, Intel Xeon at 2.0 GHz). This machine routes about 2.3 to 2.5 times slower than the one of the first two builds: the slice's ECO routes of rounds 0 and 1 took 2,537 and 2,834 s, against 1,004 and 1,228 s in the second build. At that pace the build needs about eight and a half hours, more than the working session in which it runs, so it is stopped by hand with that session, before ``make signoff`` can give a verdict. When this record was written (07:50 UTC) it was in the route of the top's ECO round 2, and no step after the layout had run.
+
+Up to that point it repeated the second build figure for figure:
+
+- The slice's ECO: the same measures (-34.1 ps, -10.6 ps and 58 before round 0; +3.4 ps, +5.1 ps and 18 before round 1; +0.5 ps and +3.1 ps, clean, before round 2), 66 and 7 cells added, 919 and 23 nets opened. The slice's layout with its abstracts ended at 05:20 UTC (its detailed route took 2,580 s). Its sign-off, a step after the layout, was not run.
+- The top's detailed route took 1,787 s. Its ECO, with the same measures, guard figures and repairs as the second build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Measure (SS setup, FF hold, slew and capacitance)
+     - Guard ahead of the repair: slices 0 to 3 at SS / FF
+     - Repair
+     - Route
+   * - 0
+     - -40.6 ps, -7.0 ps, 54
+     - -73.2/-31.7, +42.9/+35.2, -23.0/-11.7, -33.5/-19.1: FAIL
+     - 92 cells added, 192 nets and 859 beside them opened; 201 s
+     - 2,186 s, no marker
+   * - 1
+     - -4.7 ps, -1.3 ps, 0
+     - -12.5/-5.4, -63.6/-26.5, -1.5/-2.7, -7.2/-6.4: FAIL
+     - 24 cells added, 62 nets opened; 196 s
+     - 2,101 s, no marker
+   * - 2
+     - -8.5 ps, +4.7 ps, 0
+     - -5.2/+2.2, -5.9/+2.9, -1.3/-2.7, +12.2/+2.6: PASS
+     - 3 cells added, 13 nets opened; 189 s
+     - started 07:43 UTC, running when this record was written
+
+Since the build repeats the second one exactly, its round 2 route is expected to end on the same short, and the stage's retries would then decide; they had not been reached when this record was written, so DR-42 stays open.
+
 ECO routing time
 ----------------
 
@@ -150,3 +187,11 @@ A fourth way of keeping the wires was tried on copies of the first build's slice
      - 717 s at 3 threads
 
 With 211 open nets the router's first two iterations took 2 minutes 51 seconds and 3 minutes 23 seconds, against 9 minutes 13 seconds and 11 minutes 28 seconds for the whole slice at 4 threads (the plain route of the same round 0 in a scratch folder); the rest of the 717 s went to the router's pin access over every cell of the block and its later iterations. The way was not timed at 8 threads, not taken through sign-off and not put into the flow, so the stage keeps the full route, and a round does not take minutes.
+
+A fifth look at the cause was taken on copies of the third build's slice, at 4 and 6 threads beside it (scratch folders; nothing of it is in the flow):
+
+- What takes the wires is not the incremental global route as such but the ECO's own access-point search (``pin_access``) ahead of its end. On the slice's routed database, 17,902 of 17,938 nets kept their wires through ``global_route -start_incremental`` and ``-end_incremental`` with nothing between, and through a parasitic estimate and ``detailed_placement`` between them; with ``pin_access`` before ``-end_incremental``, none kept its wire. With ``pin_access`` moved after the global route, round 1's repair (the same 7 cells and 23 nets as in the build) left 211 nets without wires instead of 17,975.
+- Keeping the wires does not shorten the route. At 6 threads the router's first iteration took 825 s with the wires kept (1,067 markers after it) and its second 786 s (108 markers), against 786 and 934 s for the build's full route at 8 threads (5,655 and 1,041 markers). One stack sample of the router in its first iteration (gdb, every thread) found all six of its working threads in the set-up of a worker region (``FlexDRWorker::init``: the grid graph and the costs of fixed shapes), whatever the region holds to route. The route then stopped in its third iteration on ``u_input/write_word_3[228]$_DFF_P_/D`` without an access point (DRT-1231), as in the two earlier trials that kept wires.
+- Driving the router a step at a time (``-single_step_dr``): a first iteration in its incremental mode left 1,067 markers after 934 s with the wires kept, and one in its full mode 5,714 after 902 s with them taken down; the marker-only iteration that followed ran 13 minutes after the full one and 29 minutes after the incremental one without ending, and each was stopped by hand. On the flow's gcd example the incremental mode routed a net whose wire was taken down and kept the others, and the marker-only modes left it unrouted.
+
+So the time of an ECO round is the router's, iteration by iteration over every region that holds a marker or an open net, and not the number of nets that the round changes; the stage keeps the full route, and a round does not take minutes.

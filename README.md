@@ -48,7 +48,7 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 **Release 1.0** is commit 1c5837a with the build of `make signoff` from a clean clone (run record "Closure pass 2"), on which `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included). The table above gives that build's figures.
 
-**Release 1.1 is not declared.** Its work is in main, but no clean build of it has completed. Two uninterrupted runs of `make signoff` from a fresh clone at 8 threads were made (run record "Release 1.1 build", runs/release-1-1.rst), at commits 881cc2c and f9858a5; both built the slice and signed it off, and both stopped in the top's ECO, so neither gave a final top, and neither runs/signoff.csv nor the release runs of release 1.1 were made from them.
+**Release 1.1 is not declared.** Its work is in main, but no clean build of it has completed. Three runs of `make signoff` from a fresh clone at 8 threads were made (run record "Release 1.1 build", runs/release-1-1.rst). The first two, at commits 881cc2c and f9858a5, built the slice and signed it off, and both stopped in the top's ECO. The third, at commit 18dedf1 on a new machine that routes about 2.3 to 2.5 times slower, repeated the second figure for figure as far as it ran and is stopped by hand with the working session, at that pace a clean build taking about eight and a half hours; it was in the route of the top's last ECO round (round 2) when this was written. None gave a final top, and neither runs/signoff.csv nor the release runs of release 1.1 were made from them.
 
 What release 1.1 changes since 1.0, and where each part stands:
 
@@ -57,12 +57,12 @@ What release 1.1 changes since 1.0, and where each part stands:
 - Top grid: M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um; sign-off's drop on the spares build's routed top was 1.68% VDD and 1.54% VSS against 2.3% (release 1.0: 2.13% and 2.29%).
 - ECO: it reads the constraints again on its extraction, so its port budgets count from the register that the extracted clock puts nearest the mean, and it sizes down delay cells on setup-short paths that keep 15 ps of hold (review row DR-40). This closed the slice's input setup miss of the spares build (-16.2 ps): in both clean builds `tsi_slice` ended **SIGNOFF PASS** in make signoff (28 passed; setup +4.9 ps at SS, hold +3.1 ps at FF, 41.6 mW, IR drop 0.53%, 16,762 standard cells with its spares).
 - Slice clocks at the top: the ECO's guard measures the slices by flat timing of its own database ahead of every repair and after the last round, and the fit corrects its estimate by it (DR-35). In the second clean build the guard found the slices within 13 ps of the top's registers at SS, FF and TT after the second round's fit, but the first fit landed slice 1 40 ps past its aim, because the ECO's route takes up the chains' wires again (DR-41).
-- The thread count is pinned at 8, and the slice came out the same in both clean builds, figure for figure.
+- The thread count is pinned at 8: the slice came out the same in all three clean builds, and the top's ECO the same in the second and third as far as the third ran, figure for figure, on two different machines.
 
 Open, said plainly:
 
-- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker, and the ECO's route stage now does the same (commit 6112063, not yet run in a build). No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
-- An ECO round does not take minutes: the incremental global route takes every detailed wire, and four ways of keeping them were tried (DR-32). A slice round takes 17 to 21 minutes at 8 threads and a top round 13 to 15, against 73 to 75 minutes at 4 threads in release 1.0.
+- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker. The ECO's route stage now routes again up to three times with new seeds and more wires taken down each time (commit 18dedf1); this was seen to run on a small design, but the third build had not ended its last round's route when this was written, so it has not run on this project's databases. No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
+- An ECO round does not take minutes (DR-32). Five ways were tried. The wires are taken by the ECO's own access-point search ahead of the end of the global route; kept by moving it, they saved markers but not time, since the router's iterations set up every worker region whatever it holds to route, and the route stopped on DRT-1231. A slice round's route takes 17 to 21 minutes at 8 threads and a top round's 13 to 15 on the machine of the first two builds (73 to 75 minutes at 4 threads in release 1.0), and 42 to 47 and 36 minutes on the third build's machine.
 - runs/signoff.csv still holds release 1.0's figures but for the slice's cell area, which was renewed from the spares build; the record check of the slice passed in both clean builds.
 
 ## Use
