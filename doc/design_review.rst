@@ -210,7 +210,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The Makefile's default is 8 threads, the count that the release is built at (``NUM_CORES ?= 8`` in flow/flow.mk and in scripts/signoff.sh).
      - one uninterrupted ``make signoff`` from a clean clone at 8 threads
-     - partly: ``make signoff`` ran twice from a fresh clone at 8 threads, uninterrupted; the slice came out the same in both, figure for figure, but neither build completed the top. A third, on a new and slower machine, repeated the second figure for figure as far as it ran (the slice to its abstracts, the top's ECO into round 2) and is stopped by hand with the working session, since at that machine's pace a build takes about eight and a half hours (run record Release 1.1 build)
+     - partly: ``make signoff`` ran twice from a fresh clone at 8 threads, uninterrupted; the slice came out the same in both, figure for figure, but neither build completed the top. A third, on a new and slower machine, repeated the second figure for figure as far as it ran (the slice to its abstracts, the top's ECO into round 2) and was stopped by hand after 7 hours, since at that machine's pace a build takes about eight and a half hours (run record Release 1.1 build)
    * - DR-34
      - The top's VSS drop was 2.29% against its 2.3% share, with no margin for the budgeted SRAM power.
      - moderate
@@ -240,7 +240,7 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - The ECO's routing and the thread count were taken first, the top's grid was found on the placed top against fixed slice views, the spares were built by level builds that keep their stamps, and one clean build ends the release.
      - the ECO round times before and after (DR-32)
-     - partly: three clean builds were run; the first stopped in the top's ECO on EST-0104, the second on a router short in the top's last ECO round, and the third is stopped by hand with the working session in the top's ECO round 2, so release 1.1 has no complete build (run record Release 1.1 build)
+     - partly: three clean builds were run; the first stopped in the top's ECO on EST-0104, the second on a router short in the top's last ECO round, and the third was stopped by hand after 7 hours in the top's ECO round 2, so release 1.1 has no complete build (run record Release 1.1 build)
    * - DR-39
      - Release runs made before runs/signoff.csv is recorded from the new build fail the record check, since the spares change both levels' cell counts, area and power, as the top's did in release 1.0.
      - minor
@@ -264,4 +264,4 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - While markers remain after the ECO's route, the stage routes again, up to three times, each time with a new seed: the first retry takes down the wires of the nets that the router's report names, the second and third also those of every net with a pin within 5 and then 10 um of a marker (flow/scripts/eco_route.tcl, FLW-0150; commit 18dedf1). One retry was not enough: done by hand on the second build's kept database (8_eco_failed.odb) with the wire of ``net10291`` taken down, one more route at 6 threads left no marker after 850 s, but the single retry of commit 6112063, run on a copy of the same database in the stage at 4 threads, kept the same short through its 30 iterations.
      - the top's ECO route logs of the next clean build
-     - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design; the third clean build, which repeated the second figure for figure, had not ended its route of round 2 when this was written and is stopped with the working session, so they have not run on this project's databases; the hand-routed database was not carried on to a final top
+     - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design. The third clean build repeated the second figure for figure and ended round 2's route on the same short; its first retry (the net's wire taken down, seed 43) put the same short back, and so did its second (105 nets within 5 um, seed 44); its third (176 nets within 10 um) was running when the build was stopped. The cause is the slice's west edge, which carries a pin on every M4 track (656 at 0.096 um pitch): the short lies 0.48 um south of the net's pin, over a neighbour's pin track, where the router's M6 shape reaches into the slice's obstruction. Fixes at that cause (pins on every second track or on two layers, or an M5/M6 routing blockage along the slices' edges at the top) are not tried (run record Release 1.1 build)

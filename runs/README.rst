@@ -198,11 +198,11 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - release-1-1.rst
    * - release 1.1, third clean build
      - top
-     - ECO round 2's route (running when the record was written; stopped with the working session); the flow's measure before round 2
+     - ECO round 2's route: one router short after the route and after two of its three retries (the third running when the build was stopped by hand at 09:30 UTC); the flow's measure before round 2
      - -8.5
      - not read
      - +4.7
      - 0
-     - not run
+     - one router short
      - not read
      - release-1-1.rst
