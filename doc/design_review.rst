@@ -264,4 +264,4 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - serious
      - While markers remain after the ECO's route, the stage routes again, up to three times, each time with a new seed: the first retry takes down the wires of the nets that the router's report names, the second and third also those of every net with a pin within 5 and then 10 um of a marker (flow/scripts/eco_route.tcl, FLW-0150; commit 18dedf1). One retry was not enough: done by hand on the second build's kept database (8_eco_failed.odb) with the wire of ``net10291`` taken down, one more route at 6 threads left no marker after 850 s, but the single retry of commit 6112063, run on a copy of the same database in the stage at 4 threads, kept the same short through its 30 iterations.
      - the top's ECO route logs of the next clean build
-     - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design. The third clean build repeated the second figure for figure and ended round 2's route on the same short; its first retry (the net's wire taken down, seed 43) put the same short back, and so did its second (105 nets within 5 um, seed 44); its third (176 nets within 10 um) was running when the build was stopped. The cause is the slice's west edge, which carries a pin on every M4 track (656 at 0.096 um pitch): the short lies 0.48 um south of the net's pin, over a neighbour's pin track, where the router's M6 shape reaches into the slice's obstruction. Fixes at that cause (pins on every second track or on two layers, or an M5/M6 routing blockage along the slices' edges at the top) are not tried (run record Release 1.1 build)
+     - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design. The third clean build repeated the second figure for figure and ended round 2's route on the same short; its first retry (the net's wire taken down, seed 43) put the same short back, and so did its second (105 nets within 5 um, seed 44); its third (176 nets within 10 um) was running when the build was stopped. The cause is the slice's west edge, which carries a pin on every M4 track around that point (0.096 um pitch, 656 pins on the edge in all): the short lies 0.48 um south of the net's pin, over a neighbour's pin track, where the router's M6 shape reaches into the slice's obstruction. Fixes at that cause (pins on every second track or on two layers, or an M5/M6 routing blockage along the slices' edges at the top) are not tried (run record Release 1.1 build)

@@ -137,7 +137,7 @@ Up to that point it repeated the second build figure for figure:
      - 3 cells added, 13 nets opened; 189 s
      - started 07:43 UTC; after the router's 30 iterations the same one short as in the second build (M6, ``net10291`` against ``u_slice0``'s obstruction at (34.128, 375.936) to (34.219, 375.968) um); retry 1 (that net's wire taken down, seed 43): the markers went from 11 to 1 and stayed there to the 30th iteration, the same short again; retry 2 (the wires of 105 nets with a pin within 5 um taken down, seed 44) started at 08:52 UTC: 35 markers after its first iteration, then down to 11 and to 1, the same short again, after its 30th; retry 3 (176 nets within 10 um, seed 45) started at 09:28 UTC and was running when the build was stopped
 
-The short is not chance. The slice's west edge carries a pin on every M4 track (656 pin shapes at 0.096 um pitch, read from the top's routed database); ``net10291`` comes down the strip on M3 to ``wbus_data[259]`` at y = 376.416 um, and the short lies 0.48 um south of that pin, over the track of ``wbus_data[263]`` (``net10333``), where the router's M6 shape reaches 0.091 um past the slice's edge into its obstruction. A route that starts again from the same placement, with the net's wire taken down and a new seed, put the same shape back at 8 threads in the build and at 4 threads in the trial of the second build's database; only the hand route at 6 threads cleared it. So the stage's retries do not remove the cause, which lies in the pin density along the slice's edge (DR-42). Not tried: write-bus pins on every second track or on two layers (a change of the slice's pins, so a new slice), or a routing blockage on M5 and M6 along the slice's edges at the top, so that the router changes layer before it reaches the edge.
+The short is not chance. Around that point the slice's west edge carries a pin on every M4 track (656 pin shapes on that edge in all; the 26 read within 1.4 um of the pin lie at 0.096 um pitch, one a track, in the top's routed database); ``net10291`` comes down the strip on M3 to ``wbus_data[259]`` at y = 376.416 um, and the short lies 0.48 um south of that pin, over the track of ``wbus_data[263]`` (``net10333``), where the router's M6 shape reaches 0.091 um past the slice's edge into its obstruction. A route that starts again from the same placement, with the net's wire taken down and a new seed, put the same shape back at 8 threads in the build and at 4 threads in the trial of the second build's database; only the hand route at 6 threads cleared it. So the stage's retries do not remove the cause, which lies in the pin density along the slice's edge (DR-42). Not tried: write-bus pins on every second track or on two layers (a change of the slice's pins, so a new slice), or a routing blockage on M5 and M6 along the slice's edges at the top, so that the router changes layer before it reaches the edge.
 
 ECO routing time
 ----------------

@@ -61,7 +61,7 @@ What release 1.1 changes since 1.0, and where each part stands:
 
 Open, said plainly:
 
-- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker. The ECO's route stage now routes again up to three times with new seeds and more wires taken down each time (commit 18dedf1). In the third build the last round's route ended on the same short, and the first and second retries put it back (the third was running when the build was stopped): the short is not chance but the slice's west edge, which carries a pin on every M4 track, and a fix at that cause (sparser edge pins, or a routing blockage on M5 and M6 along the slices' edges) is not tried. No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
+- The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker. The ECO's route stage now routes again up to three times with new seeds and more wires taken down each time (commit 18dedf1). In the third build the last round's route ended on the same short, and the first and second retries put it back (the third was running when the build was stopped): the short is not chance but the slice's west edge, which carries a pin on every M4 track there, and a fix at that cause (sparser edge pins, or a routing blockage on M5 and M6 along the slices' edges) is not tried. No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
 - An ECO round does not take minutes (DR-32). Five ways were tried. The wires are taken by the ECO's own access-point search ahead of the end of the global route; kept by moving it, they saved markers but not time, since the router's iterations set up every worker region whatever it holds to route, and the route stopped on DRT-1231. A slice round's route takes 17 to 21 minutes at 8 threads and a top round's 13 to 15 on the machine of the first two builds (73 to 75 minutes at 4 threads in release 1.0), and 42 to 47 and 36 minutes on the third build's machine.
 - runs/signoff.csv still holds release 1.0's figures but for the slice's cell area, which was renewed from the spares build; the record check of the slice passed in both clean builds.
 
