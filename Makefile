@@ -16,3 +16,11 @@ signoff:
 handoff: $(HANDOFF_DIR)/manifest.sha256
 	$(HANDOFF_PYTHON) $(TSI_ROOT)/scripts/check_handoff.py $(HANDOFF_DIR)
 	python3 $(TSI_ROOT)/scripts/check_no_256x128.py $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level)_power.v)
+
+# the top at CAL_POSITIONS = 128, and the spoiled copies of the RTL that must fail it
+.PHONY: short-round short-round-cases
+short-round:
+	OUT=$(TSI_ROOT)/build/short_round bash $(TSI_ROOT)/tests/short_round/run.sh
+
+short-round-cases:
+	bash $(TSI_ROOT)/tests/cases/short_round/run.sh $(TSI_ROOT)/build/short_round_cases

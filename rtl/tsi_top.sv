@@ -384,7 +384,9 @@ module tsi_top #(
   );
 
   // slices, with scan chains 0 to 7 threaded through them in order
-  tsi_slice u_slice0 (
+  tsi_slice #(
+    .CAL_POSITIONS(CAL_POSITIONS)
+  ) u_slice0 (
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
@@ -411,7 +413,9 @@ module tsi_top #(
     .stat_conflict(stat_conflict[0])
   );
 
-  tsi_slice u_slice1 (
+  tsi_slice #(
+    .CAL_POSITIONS(CAL_POSITIONS)
+  ) u_slice1 (
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
@@ -438,7 +442,9 @@ module tsi_top #(
     .stat_conflict(stat_conflict[1])
   );
 
-  tsi_slice u_slice2 (
+  tsi_slice #(
+    .CAL_POSITIONS(CAL_POSITIONS)
+  ) u_slice2 (
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),
@@ -465,7 +471,9 @@ module tsi_top #(
     .stat_conflict(stat_conflict[2])
   );
 
-  tsi_slice u_slice3 (
+  tsi_slice #(
+    .CAL_POSITIONS(CAL_POSITIONS)
+  ) u_slice3 (
     .clk(clk),
     .rst_n(stage_b_n),
     .scan_en(scan_en),

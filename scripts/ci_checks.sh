@@ -13,6 +13,7 @@ step release make NUM_CORES="$cores" test-release
 step function_top signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_top.toml "$out/signoff_top" --only lock,design,bench,mutants,coverage
 step function_slice signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_slice.toml "$out/signoff_slice" --only lock,design,bench,mutants,coverage
 step fourstate env OUT="$out/fourstate" tests/fourstate/run.sh
+step short_round env OUT="$out/short_round" tests/short_round/run.sh
 step flow_slice make NUM_CORES="$cores" ci-slice
 step floorplan_slice make NUM_CORES="$cores" ci-slice-check
 step early_slice signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_slice.toml "$out/early_slice" --early build/tsi_slice/4_1_global.odb

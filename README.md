@@ -71,7 +71,8 @@ The tools are the installed `signoff` command (the project's sign-off, which the
 
 | command | what it does |
 |---|---|
-| `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, four-state reset simulation, slice flow through global placement with the floorplan checks, early sign-off of both levels |
+| `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, four-state reset simulation, the top built with CAL_POSITIONS = 128 (`make short-round`), slice flow through global placement with the floorplan checks, early sign-off of both levels |
+| `make short-round-cases` | the CAL_POSITIONS = 128 run on twelve spoiled copies of the RTL, each of which must fail it |
 | `make layout` | both levels to GDS with their abstracts (`make slice-final`, then `make top-final`) |
 | `make signoff` | the layout, then `signoff run` on both levels and the project's own checks of the layout: the top ECO's guard on the slices' clocks, floorplan targets with the spare cells and their spoiled cases, scan shift through every chain, the four-state reset simulation and flat timing; it fails unless every step passes and both levels end SIGNOFF PASS |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, resolved SDC of each mode, the withdrawal script) with a checksum manifest, held to each other by scripts/check_handoff.py (`make handoff-cases` shows the check failing on spoiled views) |
