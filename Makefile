@@ -24,3 +24,11 @@ short-round:
 
 short-round-cases:
 	bash $(TSI_ROOT)/tests/cases/short_round/run.sh $(TSI_ROOT)/build/short_round_cases
+
+# the slices take the top's CAL_POSITIONS and nothing else, at the default they are laid out with
+.PHONY: slice-parameters slice-parameters-cases
+slice-parameters:
+	python3 $(TSI_ROOT)/scripts/check_slice_parameters.py $(TSI_ROOT)
+
+slice-parameters-cases:
+	bash $(TSI_ROOT)/tests/cases/slice_parameters/run.sh $(TSI_ROOT)/build/slice_parameters_cases

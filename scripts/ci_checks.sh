@@ -14,6 +14,9 @@ step function_top signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_top.toml "$out/si
 step function_slice signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_slice.toml "$out/signoff_slice" --only lock,design,bench,mutants,coverage
 step fourstate env OUT="$out/fourstate" tests/fourstate/run.sh
 step short_round env OUT="$out/short_round" tests/short_round/run.sh
+step short_round_cases tests/cases/short_round/run.sh "$out/short_round_cases"
+step slice_parameters python3 scripts/check_slice_parameters.py
+step slice_parameters_cases tests/cases/slice_parameters/run.sh "$out/slice_parameters_cases"
 step flow_slice make NUM_CORES="$cores" ci-slice
 step floorplan_slice make NUM_CORES="$cores" ci-slice-check
 step early_slice signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_slice.toml "$out/early_slice" --early build/tsi_slice/4_1_global.odb
