@@ -134,17 +134,17 @@ Both levels have one supply pair, VDD and VSS, and no other domain.
      - Static IR limit
      - Static IR, sign-off
    * - ``tsi_top``
-     - 16 VDD and 16 VSS straps on M9, 1.6 um wide at a 21.6 um pitch, north to south over the whole height
-     - M1 and M2 rails, M5 at 5.4 um, M6 at 10.8 um, M7 at 10.8 um, M8 and M9 mesh at 21.6 um; M7 straps over each slice reach its M6 pins, M5 straps reach the aligner buffers' M4 pins
+     - 31 VDD and 31 VSS straps on M9, 1.6 um wide at a 10.8 um pitch, north to south over the whole height
+     - M1 and M2 rails, M5 at 5.4 um, M6 at 10.8 um, M7 at 10.8 um in the strip and channels and at 5.4 um over the slices, where they reach the slices' M6 pins, M8 and M9 mesh at 10.8 um; M5 straps reach the aligner buffers' M4 pins
      - 2.3%, from the M9 pins to the slice pins
-     - 2.13% VDD, 2.29% VSS
+     - 1.68% VDD, 1.54% VSS on this grid (run record "Spares pass"); 2.13% VDD, 2.29% VSS on release 1.0's grid, with M7 at 10.8 um over the slices and the mesh at 21.6 um (run record "Closure pass 2")
    * - ``tsi_slice``
      - 8 VDD and 8 VSS straps on M6, 0.288 um wide at a 10.8 um pitch, west to east over the whole width
      - M1 and M2 rails, M5 at 2.7 um between the macros and 5.4 um over them, M6 at 10.8 um; the SRAMs' M4 pins are reached from M5
      - 0.7%, inside the slice
-     - 0.50% VDD, 0.46% VSS
+     - 0.50% VDD, 0.46% VSS (run record "Closure pass 2")
 
-The static IR drop limit of 3% per rail is counted from the M9 pins of the top and divided between the levels because their drops add, so the drop in the chip grid down to the block pins is outside it. The sign-off figures are those of the run records named under Clocks. The chip grid must reach every M9 strap of the block. The power estimate is given in Specification, section Power, IR drop and threshold voltage, and sign-off measured 192.4 mW at TT for the top with its four slices, each counted with the 41.4 mW of its own run. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
+The static IR drop limit of 3% per rail is counted from the M9 pins of the top and divided between the levels because their drops add, so the drop in the chip grid down to the block pins is outside it. The chip grid must reach every M9 strap of the block. The power estimate is given in Specification, section Power, IR drop and threshold voltage, and sign-off measured 192.4 mW at TT (run record "Closure pass 2") for the top with its four slices, each counted with the 41.4 mW of its own run. Its SRAM share is a budget, and the power analysis of the chip must add the same budget to each macro instance.
 
 Scan test
 ---------

@@ -164,7 +164,7 @@ The calendar counter runs positions 0 to N-1, one a cycle, and toggles the page 
 
 - After reset the calendar is stopped with the page bit at 0. The first ``round_start`` sampled high starts it: the counter takes position 0 at the same edge that samples the strobe, and the page bit stays 0 for the first round.
 - A ``round_start`` sampled at the edge where the counter takes position 0 anyway (it held N-1) changes nothing. A missing strobe changes nothing, and the counter runs on.
-- A ``round_start`` sampled at any other edge while the calendar runs is a re-phase. The counter takes position 0 and the page bit toggles, exactly as at a wrap. CAL_ERRORS counts one and IRQ_STATUS.CAL_ERROR is set. Every aligner drops lock and hunts. The page that was cut short is never read as good. Two strobes on consecutive edges make one start (or wrap) and one re-phase.
+- A ``round_start`` sampled at any other edge while the calendar runs is a re-phase. The counter takes position 0 and the page bit toggles, exactly as at a wrap. CAL_ERRORS counts one and IRQ_STATUS.CAL_ERROR is set. Every locked aligner drops lock, counts one loss of lock (ALIGN_STATUS.LOSSES, IRQ_STATUS.LOCK_LOST) and hunts. A hunting aligner counts none. The page that was cut short is never read as good. Two strobes on consecutive edges make one start (or wrap) and one re-phase.
 
 Read latency is 7: the egress word for position j of a calendar leaves its output register at edge 7 of that position. ``egr<e>_start`` is high with the word of position 0. Measured from the ports, an ``egr<e>_start`` follows the edge that samples a ``round_start`` (one that starts or re-phases the calendar) by exactly 7 cycles, and follows every later wrap by 7 cycles.
 
@@ -177,9 +177,9 @@ An aligner is either hunting or locked. After reset, and while the calendar is s
 
 - A hunting aligner locks on a sampled start (``ing<p>_start`` and ``ing<p>_valid`` high) when the calendar runs and L is between 4 and 56 inclusive. That word is word 0 of the first round delivered. A start outside the window is ignored, and hunting goes on.
 - A locked aligner drops lock on any fault: a cycle with ``ing<p>_valid`` low, a start on any word but word 0 (after exactly N words), or a word 0 without a start. The fault's own cycle is not taken as a new start. The aligner hunts from the next cycle on.
-- A re-phase of the calendar drops lock in every aligner.
+- A re-phase of the calendar drops lock in every locked aligner, and each counts one loss of lock. A hunting aligner counts none.
 
-The round that contains a fault is delivered as AIS at every position that names the port, and so is every round that was not received whole from its word 0 in lock. A complete round received before the fault is delivered as data, even where the fault arrives while that round is still being read out of the buffer. ALIGN_STATUS counts each drop of lock and sets IRQ_STATUS.LOCK_LOST for the port.
+The round that contains a fault is delivered as AIS at every position that names the port, and so is every round that was not received whole from its word 0 in lock. A complete round received before the fault is delivered as data, even where the fault arrives while that round is still being read out of the buffer. Where a start taken after a fault aims its first round at the same calendar round as the round with the fault, the new round is delivered as data in its place. ALIGN_STATUS counts each drop of lock and sets IRQ_STATUS.LOCK_LOST for the port.
 
 The hardware accepts any lead from 1 to 63 cycles without losing a word. The window of 4 to 56 keeps margin at both ends.
 
@@ -215,7 +215,7 @@ The idle pattern is 0x66 in every byte (the OCI pattern). AIS is all ones. ``egr
 Port banks and conflicts
 ------------------------
 
-A calendar requests the bank of its entry's port at position j only when its grain state is normal (01) and its word index is below N. An idle or AIS grain, or a blank entry behind one, requests nothing. Both calendars may read one bank in the same position only at the same word, and both then get that word. If both request one port at different words, calendar 0 gets its word and calendar 1 sends the idle pattern. The slice counts one conflict in CONFLICTS and stores j in LAST_CONFLICT. A normal grain whose word index is N or more is counted the same way.
+A calendar requests the bank of its entry's port at position j only when its grain state is normal (01) and its word index is below N. An idle or AIS grain, or a blank entry behind one, requests nothing. Both calendars may read one bank in the same position only at the same word, and both then get that word. If both request one port at different words, calendar 0 gets its word and calendar 1 sends the idle pattern. The slice counts one conflict in CONFLICTS and stores j in LAST_CONFLICT. A normal grain whose word index is N or more is counted the same way, and also pulses ``stat_conflict`` and sets IRQ_STATUS.CONFLICT, like a conflict.
 
 Maps and swap
 -------------
@@ -240,23 +240,23 @@ Each slice holds an active and a standby map of N words. Map word j holds both c
 
 The slice stores only the entry fields, so the reserved bits read as 0 in every map word, including words not written since power-up.
 
-Software writes the standby map through the map window, then writes 1 to SWAP.SWAP. While the calendar runs, all four slices make the standby map active at the next round boundary together, so every egress round is read wholly from one map. A re-phase is a round boundary, so a swap that is pending at a re-phase takes effect at the position 0 that the re-phase sets. While the calendar is stopped, the swap is complete by the edge at which its write response is taken. If the first ``round_start`` arrives between the address handshake of the write and the taking of its response, the new map is active either from the first round or from the second. SWAP.SWAP reads 1 until the change and 0 after it, SWAP.ACTIVE then shows the new active map, and IRQ_STATUS.SWAP_DONE is set. Writing 0 to SWAP.SWAP does nothing, and so does writing 1 while a swap is pending.
+Software writes the standby map through the map window, then writes 1 to SWAP.SWAP. While the calendar runs, all four slices make the standby map active at the next round boundary together, so every egress round is read wholly from one map. A re-phase is a round boundary, so a swap that is pending at a re-phase takes effect at the position 0 that the re-phase sets. While the calendar is stopped, the swap is complete by the edge at which its write response is taken. If the first ``round_start`` arrives between the address handshake of the write and the taking of its response, the new map is active either from the first round or from the second. SWAP.SWAP reads 1 until the change and 0 after it, SWAP.ACTIVE then shows the new active map, and IRQ_STATUS.SWAP_DONE is set. Writing 0 to SWAP.SWAP does nothing, and so does writing 1 while a swap is pending. A write of 1 at the edge at which a swap completes is either ignored or starts a new swap (the order is free).
 
 A map access reaches only the standby map. One that arrives while a swap is pending waits until the swap is done and then reaches the new standby map. Its response is delayed by up to one round. Status and other register accesses are not delayed by a pending swap.
 
-Grain state is not swapped. A write to GRAIN takes effect from the next read of that position. Software must enable a grain only after the swap that connects it is done, and set it idle before the swap that disconnects it. If a grain is enabled before its swap is done, the old map's entry for that position is sent as data until the swap.
+Grain state is not swapped. A read of a position whose edge 0 comes before a GRAIN write's address handshake uses the old state, one whose edge 0 comes at or after its response uses the new state, and one in between uses either. Software must enable a grain only after the swap that connects it is done, and set it idle before the swap that disconnects it. If a grain is enabled before its swap is done, the old map's entry for that position is sent as data until the swap.
 
 Register access
 ---------------
 
-The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It accepts a read by raising ``s_axi_arready`` for one cycle. When the slave is idle and both a write (both valids) and a read are pending, the write is taken first. A new address is accepted only after the response of the last one has been taken. Ready is raised only in answer to a valid that is already high, one or more cycles later.
+The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a time. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It accepts a read by raising ``s_axi_arready`` for one cycle. When the slave is idle and both a write (both valids) and a read are pending, the write is taken first. A new address is accepted only after the response of the last one has been taken. Ready is raised only in answer to a valid that is already high, one or more cycles later. When the slave is idle and out of reset, it raises ready at the first ``axi_clk`` edge that samples the valid high. It is idle from the ``axi_clk`` edge after the one at which the last response was taken.
 
 A write completes with ``s_axi_bvalid`` and a read with ``s_axi_rvalid``, held until taken. For every access that the top answers itself, SLVERR included, the response valid rises at the ``axi_clk`` edge 4 ``clk`` cycles after the edge that completes the address handshake. For a slice access it rises 10 ``clk`` cycles after that edge (8 before the configuration stages of the top were added), unless a map access waits for a pending swap (see Maps and swap). A slice access is any access to a slice window that is answered OKAY, except a write to LAST_CONFLICT, which the top ignores and answers itself. An access cut off by a core reset is answered as given in Resets. Registers are 32-bit words, and address bits 1 and 0 are not decoded, so an address that is not a multiple of 4 reaches the word that contains it. The response is OKAY, or SLVERR for an unmapped address, a map or grain window address of position N or more, a partial write (``s_axi_wstrb`` not 1111) to the map or grain window, or an access cut off by a core reset. A read with SLVERR returns 0. A write with SLVERR changes no register. A map write cut off by a core reset may already have reached its map word, since the maps are never cleared, and software must rewrite the maps after a core reset in any case. Elsewhere a partial write changes only the bytes whose strobe is set, except that every write to a counter clears it (see Registers). Writes to read-only fields are ignored.
 
 Registers
 ---------
 
-Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s. Reset values are those after ``rst_n``. Counters saturate at their largest value. Every write to the register of a counter clears the counter, whatever its byte strobes. An event at the same edge as the clear is counted after the clear, so the counter then holds that event.
+Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s. Reset values are those after ``rst_n``. Bits that hold no field read as 0, and writes to them are ignored. Counters saturate at their largest value. Every write to the register of a counter clears the counter, whatever its byte strobes. An event at the same edge as the clear is counted after the clear, so the counter then holds that event.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ Offsets are byte addresses. Slice s (0 to 3) has its window at 0x4000 + 0x1000 s
 
 IRQ_STATUS.CONFLICT is set by a conflict in any slice. Map contents are not cleared by any reset, so the active map holds arbitrary words after power-up. With every grain idle that causes no conflict.
 
-Each status field follows its event by the number of ``clk`` cycles in the table below, at most 6, counted from the edge named there. A read returns the register as it stood after one ``clk`` edge between its address handshake and its response. ``irq`` is registered on ``axi_clk`` from IRQ_STATUS and IRQ_ENABLE, so it follows a change of either within 2 ``clk`` cycles and an event within 8. After a write to IRQ_STATUS or IRQ_ENABLE, ``irq`` shows the new value from the cycle in which ``s_axi_bvalid`` rises.
+Each status field follows its event by the number of ``clk`` cycles in the table below, at most 6, counted from the edge named there. A read returns the register as it stood after one ``clk`` edge that comes after its address handshake and before its response (neither end edge). A write takes effect at one ``clk`` edge after its address handshake and before its response. An event at the same edge as a write of 1 that clears its IRQ_STATUS bit leaves the bit set. ``irq`` is registered on ``axi_clk`` from IRQ_STATUS and IRQ_ENABLE, so it follows a change of either within 2 ``clk`` cycles and an event within 8. After a write to IRQ_STATUS or IRQ_ENABLE, ``irq`` shows the new value from the cycle in which ``s_axi_bvalid`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +371,9 @@ Resets
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. They may be applied alone or together, in any order and at any time.
 
-``rst_n`` sampled low at edge r clears the core from edge r+3 on: the calendar stops, every aligner hunts, the maps' active select returns to map 0, every grain becomes idle, counters and interrupt state clear, and egress valid falls. Memory contents are kept. The AXI slave accepts no address at any ``axi_clk`` edge after r+2, and accepts none again until the core is out of reset and idle. An access that it had accepted and that the core had not finished is answered with SLVERR. After ``rst_n`` is sampled high at edge q, the core runs from edge q+3.
+``rst_n`` sampled low at edge r clears the core from edge r+3 on: the calendar stops, every aligner hunts, the maps' active select returns to map 0, every grain becomes idle, counters and interrupt state clear, and egress valid falls. Memory contents are kept. The AXI slave accepts no address at any ``axi_clk`` edge after r+2, and accepts none again until the core is out of reset and idle. An access that it had accepted and that the core had not finished is answered with SLVERR by the second ``axi_clk`` edge after r. After ``rst_n`` is sampled high at edge q, the core runs from edge q+3, and ready can rise from the first ``axi_clk`` edge after q+4.
 
-``axi_rst_n`` clears only the AXI front end. Traffic, the calendar, the aligners and every register keep running and keep their values. A core access that had started finishes, its acknowledge is dropped, and no response is driven for it. This includes a write whose handshake completes at the edge that samples ``axi_rst_n`` low. Once ``s_axi_awready`` and ``s_axi_wready`` are high, the slave takes the address, data and strobes at the next ``axi_clk`` edge whatever ``axi_rst_n``, ``s_axi_awvalid`` and ``s_axi_wvalid`` show there, and the core carries the write out. After the reset no response is driven without an outstanding transaction. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until both sides are out of reset and idle.
+``axi_rst_n`` clears only the AXI front end. Traffic, the calendar, the aligners and every register keep running and keep their values. A core access that had started finishes, its acknowledge is dropped, and no response is driven for it. This includes a write whose handshake completes at the edge that samples ``axi_rst_n`` low. Once ``s_axi_awready`` and ``s_axi_wready`` are high, the slave takes the address, data and strobes at the next ``axi_clk`` edge whatever ``axi_rst_n``, ``s_axi_awvalid`` and ``s_axi_wvalid`` show there, and the core carries the write out. After the reset no response is driven without an outstanding transaction. ``axi_rst_n`` does not change ``irq``, which keeps following IRQ_STATUS and IRQ_ENABLE. After ``axi_rst_n`` is sampled high, ready can rise from the next ``axi_clk`` edge, once the core has finished any access that the reset cut off. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until both sides are out of reset and idle.
 
 Ingress words are ignored while the core is in reset, since the aligners hunt and the calendar is stopped.
 

@@ -3,7 +3,7 @@ Specification
 
 Advection-TSI is the ODU multicast time-slot interchange of the OTN switch chip, which switches 2.4 Tb/s through six instances of it. One instance takes four ingress ODU4 streams of 128-bit words, writes one round of each stream into slot pages, and drives eight egress streams. At each calendar position an egress stream carries any word of any ingress port from the previous round, so a tributary can be bridged to a working and a protect path, or dropped and continued. The block is closed on ASAP7 at 1.06 GHz (943 ps) with the memory release that withdraws the 256x128 single-port shape. Each former slot buffer is built from two 256x64 macros that are read with one address in one cycle, so the read latency is unchanged.
 
-The ports, registers and cycle behaviour are specified in Interface. N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round. The accepted range is 128 to 256, and the block is built with 256.
+The ports, registers and cycle behaviour are specified in Interface. N is the parameter ``CAL_POSITIONS``, the number of calendar positions in a round. The accepted range is 128 to 256. The top passes N to its four slices, and both levels are laid out with 256.
 
 Levels and partitions
 ---------------------
@@ -161,7 +161,7 @@ The register file sits at the south end of the west strip, up to about 400 um fr
 
 The slice sees each request one cycle after the register file raises it, and the register file sees each answer one cycle after the slice gives it, so the stages add two ``clk`` cycles to every slice access. The register file takes the done as the OR of the four stages' ``cfg_done`` and the read data as the OR of their read data, with no slice select. Only the selected slice is sent a request, so only its stage answers and the other three drive 0. ``slice_select`` is used on the request side alone. The response times at the AXI ports are given in Interface, section Register access. The core reset clears the registered request and done in the same cycle as the register file and the slices, so neither outlives a core reset.
 
-The read-back was built this way because of the setup misses of the routed top without the stages (run record Rebuilt top through sign-off and flat timing). They started at ``u_registers/slice_select[1]`` in the south-west corner and ended at ``u_registers/response_rdata`` (worst -70.8 ps at SS) and at the enable of the response clock gate (-25.2 ps). The AND-OR that selected the read data of a slice by ``slice_select`` had been placed beside the slice data, about 230 um north of the select registers, so the select and its result crossed the strip twice in one cycle. With the read data gated by each stage's own done, no select crosses the strip, and each read-back path crosses it once from a stage register to the register file. The top has not yet been routed with this read-back.
+The read-back was built this way because of the setup misses of the routed top without the stages (run record Rebuilt top through sign-off and flat timing). They started at ``u_registers/slice_select[1]`` in the south-west corner and ended at ``u_registers/response_rdata`` (worst -70.8 ps at SS) and at the enable of the response clock gate (-25.2 ps). The AND-OR that selected the read data of a slice by ``slice_select`` had been placed beside the slice data, about 230 um north of the select registers, so the select and its result crossed the strip twice in one cycle. With the read data gated by each stage's own done, no select crosses the strip, and each read-back path crosses it once from a stage register to the register file.
 
 Read pipeline
 -------------
