@@ -4,7 +4,7 @@ tsi_slice,bench_port_gbps,135.74
 tsi_slice,bench_read_latency_cycles,7
 tsi_slice,bench_workload_from_ns,38544.2
 tsi_slice,bench_workload_to_ns,40475.4
-tsi_slice,cell_area_um2,2488.14
+tsi_slice,cell_area_um2,2432.45
 tsi_slice,core_area_um2,24869.2
 tsi_slice,die_area_um2,26144.5
 tsi_slice,excepted_endpoints,0
