@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild, DR-29 to DR-34 in the hand-off of release 1.0 as its integrator would read it, DR-35 to DR-39 in a review of the plan for release 1.1, DR-40 in the sign-off of the spares build, and DR-41 and DR-42 in the clean builds of release 1.1. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
+Each row is a fault found by review, with the case that shows it, its fix and the test or run that covers it. DR-1 to DR-10 were found in the plan before design work, DR-11 to DR-13 in a second review of the design, and DR-14 to DR-23 in the sign-off reports of the first full pass and in an independent review of the change that followed, DR-24 to DR-28 in the ECO logs, flat timing and formal comparison of the closure rebuild, DR-29 to DR-34 in the hand-off of release 1.0 as its integrator would read it, DR-35 to DR-39 in a review of the plan for release 1.1, DR-40 in the sign-off of the spares build, DR-41 and DR-42 in the clean builds of release 1.1, and DR-43 in a run of the top built with CAL_POSITIONS = 128. Testbench runs are named by their ``+test`` argument. They were run on the RTL by the sign-off bench check of ``tsi_top``, which passed 13 of 13 items and measured 135.74 Gb/s a port and a read latency of 7 cycles. A status of planned means that the run has not been made yet. Physical figures come from the placement of the trial netlist, or from a trial clock-tree run of the slice outside the flow, and are named with their report.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,9 @@ Each row is a fault found by review, with the case that shows it, its fix and th
      - While markers remain after the ECO's route, the stage routes again, up to three times, each time with a new seed: the first retry takes down the wires of the nets that the router's report names, the second and third also those of every net with a pin within 5 and then 10 um of a marker (flow/scripts/eco_route.tcl, FLW-0150; commit 18dedf1). One retry was not enough: done by hand on the second build's kept database (8_eco_failed.odb) with the wire of ``net10291`` taken down, one more route at 6 threads left no marker after 850 s, but the single retry of commit 6112063, run on a copy of the same database in the stage at 4 threads, kept the same short through its 30 iterations.
      - the top's ECO route logs of the next clean build
      - open: the retries are in the stage since commit 18dedf1 and were seen to run and fail on markers left on purpose in a small design. The third clean build repeated the second figure for figure and ended round 2's route on the same short; its first retry (the net's wire taken down, seed 43) put the same short back, and so did its second (105 nets within 5 um, seed 44); its third (176 nets within 10 um) was running when the build was stopped. The cause is the slice's west edge, which carries a pin on every M4 track around that point (0.096 um pitch, 656 pins on the edge in all): the short lies 0.48 um south of the net's pin, over a neighbour's pin track, where the router's M6 shape reaches into the slice's obstruction. Fixes at that cause (pins on every second track or on two layers, or an M5/M6 routing blockage along the slices' edges at the top) are not tried (run record Release 1.1 build)
+   * - DR-43
+     - ``tsi_top`` instantiated its slices without CAL_POSITIONS, so they kept 256 whatever the top's N. Built with N = 128, no page was ever complete, so every egress word was AIS and ``egr<e>_valid`` never rose, and a normal grain with a word index of N or more read a page word that no round writes, uncounted, instead of sending idle and counting a conflict.
+     - serious
+     - The four slice instances take the top's CAL_POSITIONS (commit 3ed96d1). At N = 256 no logic changes.
+     - ``tests/short_round/run.sh`` in ``make test`` (fails on the RTL before the change), ``scripts/check_slice_parameters.py``, sign-off's equivalence of both levels against the changed RTL (run record CAL_POSITIONS at the slices)
+     - closed; signoff's slice checks that build the top's bench with a netlist or mutated slice cannot take the override and stand as tool rows in signoff/pending

@@ -214,11 +214,11 @@ Hand-off views
      - copies of the project's scripts
      - the memory release of the chip build, see Memory release
 
-Both netlists contain the fill and tap cells, which have no timing view. The GDS holds the layout of every standard cell, but the SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_64x64``) are empty cells, because the kit has no layout for them. The Liberty views leave out the clock pins' driving cells, list VDD and VSS as plain input pins without timing rather than as ``pg_pin`` groups (as OpenROAD's ``write_timing_model`` writes them), and rest on typical-only SRAM views with a 10% derate, so timing through the SRAMs is an estimate. The top's ``clk`` pin carries clock-tree-path attributes at TT and FF (224 and 189 ps at most on the rising edge) that are smaller than the register arrival, while SS (704 ps) agrees with it. The insertion delays under Clocks should be used instead.
+Both netlists contain the fill and tap cells, which have no timing view. The GDS holds the layout of every standard cell, but the SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_64x64``) are empty cells, because the kit has no layout for them. The Liberty views leave out the clock pins' driving cells, list VDD and VSS as plain input pins without timing rather than as ``pg_pin`` groups (as OpenROAD's ``write_timing_model`` writes them), and rest on typical-only SRAM views with a 10% derate, so timing through the SRAMs is an estimate. The top's ``clk`` pin carries clock-tree-path attributes that agree with the register arrival at SS and TT but not at FF. On the hand-off views of the release commit rebuilt in run record "CAL_POSITIONS at the slices" they are 695.8, 519.9 and 181.4 ps on the rising edge at SS, TT and FF, where the registers' mean arrival is 695.5, 517.3 and 412.8 ps. The insertion delays under Clocks should be used instead.
 
 The flow extracts each level once with the kit's rules file, which holds a single process corner, so the one SPEF serves SS, TT and FF alike and the corners differ only in the Liberty read with it. Sign-off extracts again with the same rules.
 
-The committed constraints source the sign-off SDC library ``/opt/signoff/sdc.tcl``, which is not part of the hand-off. Its ``at_mean_arrival`` gives ``-clock CLOCK -reference_pin PIN`` for the register whose clock arrival is nearest the mean of its clock, so that port budgets count from the mean arrival, and once the tree is built it also makes every clock propagated. ``scripts/handoff_sdc.tcl`` reads each mode's constraints on the final database with its SPEF at SS, FF and TT in one session and writes a copy in which each call is replaced by the register it picked (``[list -clock clk -reference_pin [get_pins {...}]]``), ``set_propagated_clock [all_clocks]`` stands before the first delay, and the ``source`` line is gone. The copy's header names each reference register with the mean clock arrival at each corner and the register's distance from it, which is at most 2.9 ps in func and 12.6 ps in shift. Sign-off picks a register for each corner in a session of its own, so its reference may differ by that much. The copy is then read in plain OpenSTA with the hand-off netlist and SPEF, and any warning from the constraints fails the view, except STA-1062 on the top's ``axi_clk``. Read this way, the func constraints give the sign-off setup figures at SS (slice +56.7 ps, top -132.2 ps). To time a level alone, read the kit's cell Liberty of the corner, including ``asap7sc7p5t_INVBUF_RVT`` for the port driver ``BUFx4_ASAP7_75t_R``, the SRAM Liberty of the released kit and, for the top, the slice's Liberty of the same corner, then the netlist, the SPEF and the SDC.
+The committed constraints source the sign-off SDC library ``/opt/signoff/sdc.tcl``, which is not part of the hand-off. Its ``at_mean_arrival`` gives ``-clock CLOCK -reference_pin PIN`` for the register whose clock arrival is nearest the mean of its clock, so that port budgets count from the mean arrival, and once the tree is built it also makes every clock propagated. ``scripts/handoff_sdc.tcl`` reads each mode's constraints on the final database with its SPEF at SS, FF and TT in one session and writes a copy in which each call is replaced by the register it picked (``[list -clock clk -reference_pin [get_pins {...}]]``), ``set_propagated_clock [all_clocks]`` stands before the first delay, and the ``source`` line is gone. The copy's header names each reference register with the mean clock arrival at each corner and the register's distance from it, which is at most 1.8 ps in func and 2.5 ps in shift in the same rebuilt views. Sign-off picks a register for each corner in a session of its own, so its reference may differ by that much. The copy is then read in plain OpenSTA with the hand-off netlist and SPEF, and any warning from the constraints fails the view, except STA-1062 on the top's ``axi_clk``. Read this way, the func constraints give the sign-off setup figures at SS. On the rebuilt views they give +5.8 ps for the slice and +5.7 ps for the top, where sign-off measured +5.78 and +5.71 ps on the same build. The release build signed off at +5.78 ps (slice) and +26.25 ps (top) (run record "Closure pass 2"), and its own hand-off views were not kept. To time a level alone, read the kit's cell Liberty of the corner, including ``asap7sc7p5t_INVBUF_RVT`` for the port driver ``BUFx4_ASAP7_75t_R``, the SRAM Liberty of the released kit and, for the top, the slice's Liberty of the same corner, then the netlist, the SPEF and the SDC.
 
 ``scripts/check_handoff.py FOLDER`` holds the views to each other and fails, with a line for each check, when:
 

@@ -206,3 +206,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - one router short
      - not read
      - release-1-1.rst
+   * - release commit 1c5837a rebuilt, signed off with the RTL of 3c4992f
+     - slice
+     - layout, hand-off and sign-off (SIGNOFF PASS at 1c5837a; SIGNOFF OPEN on tool rows with the changed RTL); the release's slice, figure for figure
+     - +5.78
+     - 0
+     - +3.18
+     - 0
+     - pass
+     - 2,432.5
+     - cal-positions.rst
+   * - release commit 1c5837a rebuilt, signed off with the RTL of 3c4992f
+     - top
+     - layout, hand-off and sign-off; flat timing fails (-6.1 ps at SS, slice 1 64.2 ps ahead); not the release's top
+     - +5.71
+     - 0
+     - +4.10
+     - 0
+     - pass
+     - 2,133.5
+     - cal-positions.rst

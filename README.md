@@ -10,7 +10,7 @@ The pictures are drawn by flow/scripts/picture.py from the final databases of ru
 
 ## RTL freeze
 
-The RTL was frozen at commit fc84c7d. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. The slice's RTL has not changed since. The top's RTL changed twice after the freeze. The first change has its reason in the sign-off setup report: a register stage on the configuration bus beside each slice, and a read-back that no longer routes the slice select across the strip (commits 25255cc and 58edf37, rows DR-15 and DR-16 of the review table, which record the independent review of the change). The second changes no logic: the register file's `losses` counters are a packed array, so that synthesis keeps their bit names and the formal comparison with the RTL pairs them (commit f5874a4, row DR-27).
+The RTL was frozen at commit fc84c7d. The slice outline follows from that netlist's cell area at 56% utilization (specification, Floorplan) and is fixed at 295.2 x 88.56 um. The slice's RTL has not changed since. The top's RTL changed three times after the freeze. The first change has its reason in the sign-off setup report: a register stage on the configuration bus beside each slice, and a read-back that no longer routes the slice select across the strip (commits 25255cc and 58edf37, rows DR-15 and DR-16 of the review table, which record the independent review of the change). The second changes no logic: the register file's `losses` counters are a packed array, so that synthesis keeps their bit names and the formal comparison with the RTL pairs them (commit f5874a4, row DR-27). The third passes the top's CAL_POSITIONS to its four slices, which had kept their default of 256 whatever the top's N, so that a top built with N below 256 sent no egress data and took a word index of N or more for data instead of sending idle and counting a conflict (commit 3ed96d1, row DR-43, run record "CAL_POSITIONS at the slices", runs/cal-positions.rst). At N = 256 it changes no logic: the top synthesizes to the same netlist but for the source-line attributes of the slice instances, and sign-off's formal comparisons of both levels with the changed RTL pass (section Status). The slices take no other parameter, and both levels are laid out with N = 256.
 
 ## Targets and results
 
@@ -48,6 +48,8 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 **Release 1.0** is commit 1c5837a with the build of `make signoff` from a clean clone (run record "Closure pass 2"), on which `signoff run --release` ends SIGNOFF PASS on `tsi_slice` (28 checks) and on `tsi_top` (29 checks, levels and record included). The table above gives that build's figures.
 
+**The CAL_POSITIONS change and release 1.0.** The release build was laid out from the RTL before commit 3ed96d1, and the change does not call for a new layout at N = 256. Its databases were not kept on the current machine, so `make signoff` was run again at commit 1c5837a from a fresh clone in one invocation at 8 threads (run record "CAL_POSITIONS at the slices", runs/cal-positions.rst). The slice came out as the release's, figure for figure, and its sign-off run ended SIGNOFF PASS with the release's figures. The top did not: its ECO's first measure read +11.9 ps against the release's +34.8 ps, its last fit left slice 1's registers 64.2 ps ahead of the top's at SS, and flat timing failed (-6.1 ps setup at SS); make signoff failed on that step and on the top's sign-off, whose record check found +5.7 ps of setup against the release's +26.25 ps. The rebuilt top is a layout of its own, and the release build's top is no longer at hand. With the RTL of commit 3c4992f, on this build, sign-off's formal comparisons pass at both levels (`equiv` and `rtl`, 6 of 6 items each) and so do the bench checks (slice 6 of 6, top 15 of 15); the top's synthesis gives the same netlist with and without the change but for source-line attributes. Neither level ends SIGNOFF PASS with the change. signoff tests the slice through the top's bench, and cannot build that bench with the top's parameter override in it, once a netlist or a mutated slice without parameters stands in for the slice's RTL: the slice's run ends SIGNOFF OPEN on six `tool:` rows (design item bench/parameters, gatesim, power, ir, mutants, and the unmeasured power in record), and the top's run, 27 checks passed, is left open by levels and fails record on the slices' power, counted as zero, and on the rebuilt top's setup (+5.7 ps against +26.25 recorded). Each miss stands in signoff/pending with what stands in for it; `scripts/check_slice_parameters.py` in make test holds the override to the top's own CAL_POSITIONS at the default with which the slice is laid out.
+
 **Release 1.1 is not declared.** Its work is in main, but no clean build of it has completed. Three runs of `make signoff` from a fresh clone at 8 threads were made (run record "Release 1.1 build", runs/release-1-1.rst). The first two, at commits 881cc2c and f9858a5, built the slice and signed it off, and both stopped in the top's ECO. The third, at commit 18dedf1 on a new machine that routes about 2.3 to 2.5 times slower, repeated the second figure for figure as far as it ran and was stopped by hand after 7 hours, in the third retry of the route of the top's last ECO round (round 2), since at that pace a clean build takes about eight and a half hours, more than the working session it ran in. None gave a final top, and neither runs/signoff.csv nor the release runs of release 1.1 were made from them.
 
 What release 1.1 changes since 1.0, and where each part stands:
@@ -57,10 +59,12 @@ What release 1.1 changes since 1.0, and where each part stands:
 - Top grid: M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um; sign-off's drop on the spares build's routed top was 1.68% VDD and 1.54% VSS against 2.3% (release 1.0: 2.13% and 2.29%).
 - ECO: it reads the constraints again on its extraction, so its port budgets count from the register that the extracted clock puts nearest the mean, and it sizes down delay cells on setup-short paths that keep 15 ps of hold (review row DR-40). This closed the slice's input setup miss of the spares build (-16.2 ps): in both clean builds `tsi_slice` ended **SIGNOFF PASS** in make signoff (28 passed; setup +4.9 ps at SS, hold +3.1 ps at FF, 41.6 mW, IR drop 0.53%, 16,762 standard cells with its spares).
 - Slice clocks at the top: the ECO's guard measures the slices by flat timing of its own database ahead of every repair and after the last round, and the fit corrects its estimate by it (DR-35). In the second clean build the guard found the slices within 13 ps of the top's registers at SS, FF and TT after the second round's fit, but the first fit landed slice 1 40 ps past its aim, because the ECO's route takes up the chains' wires again (DR-41).
-- The thread count is pinned at 8: the slice came out the same in all three clean builds, and the top's ECO the same in the second and third as far as the third ran, figure for figure, on two different machines.
+- The thread count is pinned at 8: the slice came out the same in all three clean builds, and the top's ECO the same in the second and third as far as the third ran, figure for figure, on two different machines. On the current machine the release commit's slice came out as the release's, but its top did not (above), so a build's top is not yet shown to repeat across machines.
 
 Open, said plainly:
 
+- With the CAL_POSITIONS change, neither level has a SIGNOFF PASS: the slice's sign-off cannot build the top's bench with the parameter override (six `tool:` rows in signoff/pending), and the top's is left open by the slice's run. The release build that passed is of the RTL before the change.
+- The top rebuilt at the release commit on the current machine fails flat timing and differs from the release build's top (pending row flat_timing); where the two builds part was not looked for.
 - The top's ECO: the first clean build stopped in its fit (EST-0104 at an inserted repeater, fixed in f9858a5); the second stopped when the route of its last round kept one short on M6 at `u_slice0/wbus_data[259]` through the router's 30 iterations (DR-42); routed once more by hand with that net's wire taken down, the kept database ended with no marker. The ECO's route stage now routes again up to three times with new seeds and more wires taken down each time (commit 18dedf1). In the third build the last round's route ended on the same short, and the first and second retries put it back (the third was running when the build was stopped): the short is not chance but the slice's west edge, which carries a pin on every M4 track there, and a fix at that cause (sparser edge pins, or a routing blockage on M5 and M6 along the slices' edges) is not tried. No final top exists for release 1.1, so the top's sign-off, flat timing, the hand-off and the top's spare, floorplan and scan steps were not run on one.
 - An ECO round does not take minutes (DR-32). Five ways were tried. The wires are taken by the ECO's own access-point search ahead of the end of the global route; kept by moving it, they saved markers but not time, since the router's iterations set up every worker region whatever it holds to route, and the route stopped on DRT-1231. A slice round's route takes 17 to 21 minutes at 8 threads and a top round's 13 to 15 on the machine of the first two builds (73 to 75 minutes at 4 threads in release 1.0), and 42 to 47 and 36 minutes on the third build's machine.
 - runs/signoff.csv still holds release 1.0's figures but for the slice's cell area, which was renewed from the spares build; the record check of the slice passed in both clean builds.
@@ -73,6 +77,7 @@ The tools are the installed `signoff` command (the project's sign-off, which the
 |---|---|
 | `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, four-state reset simulation, the top built with CAL_POSITIONS = 128 (`make short-round`), slice flow through global placement with the floorplan checks, early sign-off of both levels |
 | `make short-round-cases` | the CAL_POSITIONS = 128 run on twelve spoiled copies of the RTL, each of which must fail it |
+| `make slice-parameters`, `make slice-parameters-cases` | the check that every slice takes the top's CAL_POSITIONS alone, at a default equal to the slice's (in make test), and its seven spoiled cases |
 | `make layout` | both levels to GDS with their abstracts (`make slice-final`, then `make top-final`) |
 | `make signoff` | the layout, then `signoff run` on both levels and the project's own checks of the layout: the top ECO's guard on the slices' clocks, floorplan targets with the spare cells and their spoiled cases, scan shift through every chain, the four-state reset simulation and flat timing; it fails unless every step passes and both levels end SIGNOFF PASS |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, resolved SDC of each mode, the withdrawal script) with a checksum manifest, held to each other by scripts/check_handoff.py (`make handoff-cases` shows the check failing on spoiled views) |
