@@ -32,3 +32,8 @@ slice-parameters:
 
 slice-parameters-cases:
 	bash $(TSI_ROOT)/tests/cases/slice_parameters/run.sh $(TSI_ROOT)/build/slice_parameters_cases
+
+# the testbench's reset runs on spoiled copies of the AXI slave, each of which must fail them
+.PHONY: axi-reset-cases
+axi-reset-cases:
+	bash $(TSI_ROOT)/tests/cases/axi_reset/run.sh $(TSI_ROOT)/build/axi_reset_cases

@@ -12,6 +12,7 @@ source "$root/scripts/steps.sh"
 step release make NUM_CORES="$cores" test-release
 step function_top signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_top.toml "$out/signoff_top" --only lock,design,bench,mutants,coverage
 step function_slice signoff_step 'PASS|OPEN|PARTIAL' signoff/tsi_slice.toml "$out/signoff_slice" --only lock,design,bench,mutants,coverage
+step axi_reset_cases tests/cases/axi_reset/run.sh "$out/axi_reset_cases"
 step fourstate env OUT="$out/fourstate" tests/fourstate/run.sh
 step short_round env OUT="$out/short_round" tests/short_round/run.sh
 step short_round_cases tests/cases/short_round/run.sh "$out/short_round_cases"

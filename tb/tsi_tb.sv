@@ -205,6 +205,17 @@ module tsi_tb;
   int held_low;
   int held_high;
 
+  // core reset as seen at the AXI ports
+  longint core_reset_edge;
+  longint core_release_edge;
+  int ready_windows;
+  int ready_edges;
+  int ready_edges_waiting;
+  int ready_first_accepts;
+  int deadline_checks;
+  int deadline_slack_low;
+  int deadline_slack_high;
+
   // figures
   longint last_strobe_cycle;
   bit previous_start [STREAMS];
@@ -309,6 +320,15 @@ module tsi_tb;
     responses_cut = 0;
     held_low = 1000;
     held_high = -1;
+    core_reset_edge = -1;
+    core_release_edge = -1;
+    ready_windows = 0;
+    ready_edges = 0;
+    ready_edges_waiting = 0;
+    ready_first_accepts = 0;
+    deadline_checks = 0;
+    deadline_slack_low = 1000;
+    deadline_slack_high = -1;
     last_strobe_cycle = -100000;
     latency_low = 1000;
     latency_high = -1;
@@ -347,10 +367,15 @@ module tsi_tb;
     if (model.active != active_last && model.running)
       last_swap_edge = cycle;
     active_last = model.active;
-    if (rst_n)
+    if (rst_n) begin
+      if (core_low_since >= 0)
+        core_release_edge = cycle;
       core_low_since = -1;
-    else if (core_low_since < 0)
+    end else if (core_low_since < 0) begin
       core_low_since = cycle;
+      core_reset_edge = cycle;
+      core_release_edge = -1;
+    end
     check_egress();
     if (cycle % 2 == 0)
       axi_edge();
@@ -444,6 +469,15 @@ module tsi_tb;
     end
   endfunction
 
+  // axi_clk edges fall on the even cycles
+  function automatic longint first_axi_edge_after(longint at);
+    return at + 2 - at % 2;
+  endfunction
+
+  function automatic longint ready_rise_edge();
+    return first_axi_edge_after(core_release_edge + 4);
+  endfunction
+
   // handshakes at an axi_clk edge are judged from the outputs sampled in the cycle before it
 
   function automatic void axi_edge();
@@ -474,6 +508,26 @@ module tsi_tb;
     if (axi_low_last && axi_low_before_last && (out.awready || out.wready || out.arready || out.bvalid || out.rvalid))
       bench_fail(cycle, $sformatf("AXI outputs not low in axi_rst_n (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
         out.awready, out.wready, out.arready, out.bvalid, out.rvalid));
+
+    // ready low after rst_n
+    // ready that rises at an edge is first seen at the next one, so it must be low at every edge after r+2 up to the one at which it may rise
+    if (core_reset_edge >= 0 && cycle > core_reset_edge + 2 && (core_release_edge < 0 || cycle <= ready_rise_edge())) begin
+      ready_edges++;
+      if (in_now.arvalid || (in_now.awvalid && in_now.wvalid))
+        ready_edges_waiting++;
+      if (core_release_edge >= 0 && cycle == ready_rise_edge())
+        ready_windows++;
+      if ((out.awready || out.wready || out.arready) && core_release_edge < 0)
+        bench_fail(cycle, $sformatf("s_axi_awready %0d, s_axi_wready %0d, s_axi_arready %0d seen at the axi_clk edge of cycle %0d, with rst_n sampled low since cycle %0d",
+          out.awready, out.wready, out.arready, cycle, core_reset_edge));
+      else if (out.awready || out.wready || out.arready)
+        bench_fail(cycle, {$sformatf("s_axi_awready %0d, s_axi_wready %0d, s_axi_arready %0d seen at the axi_clk edge of cycle %0d, ", out.awready,
+          out.wready, out.arready, cycle), $sformatf("with rst_n sampled low at cycle %0d and high at cycle %0d, so ready may rise only from cycle %0d",
+          core_reset_edge, core_release_edge, ready_rise_edge()), $sformatf(" and be seen from cycle %0d", ready_rise_edge() + 2)});
+    end
+    if (core_release_edge >= 0 && cycle == ready_rise_edge() + 2
+        && ((in_now.awvalid && out.awready && in_now.wvalid && out.wready) || (in_now.arvalid && out.arready)))
+      ready_first_accepts++;
 
     slave_running = axi_defined && !axi_low_last && !axi_low_before_last;
     if (slave_running) begin
@@ -627,6 +681,11 @@ module tsi_tb;
     return response_cut < response_due;
   endfunction
 
+  // second axi_clk edge after the edge that sampled rst_n low
+  function automatic longint cut_deadline();
+    return first_axi_edge_after(first_axi_edge_after(response_cut - 3));
+  endfunction
+
   function automatic string access_text();
     if (access_write)
       return {"write to ", reg_name(decode(access_address))};
@@ -645,11 +704,22 @@ module tsi_tb;
     valid = access_write ? s_axi_bvalid : s_axi_rvalid;
     response = access_write ? s_axi_bresp : s_axi_rresp;
     elapsed = int'(cycle - access_accept);
-    if (valid !== 1'b1)
+    if (valid !== 1'b1) begin
+      if (response_cut_off() && cycle == cut_deadline())
+        bench_fail(cycle, $sformatf("%s accepted at cycle %0d and cut off by rst_n (sampled low at cycle %0d) not answered by cycle %0d",
+          access_text(), access_accept, response_cut - 3, cut_deadline()));
       return;
+    end
     response_seen = 1;
     if (response_cut_off()) begin
+      int slack;
       responses_cut++;
+      slack = int'(cut_deadline() - cycle);
+      deadline_checks++;
+      if (slack < deadline_slack_low)
+        deadline_slack_low = slack;
+      if (slack > deadline_slack_high)
+        deadline_slack_high = slack;
       if (response !== RESP_SLVERR)
         bench_fail(cycle, $sformatf("%s cut off by rst_n (core cleared at cycle %0d) answered %02b, expected SLVERR", access_text(),
           response_cut, response));
@@ -1951,6 +2021,23 @@ module tsi_tb;
     wait_core_running();
     expect_reset_values("after rst_n alone");
 
+    // read raised as rst_n falls, on and between axi_clk edges
+    // the read is first seen at the last axi_clk edge up to r+2, so a slave that ignored the reset would take it at the first edge where that is wrong
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_axi_edge();
+      fork
+        begin
+          wait_cycles(phase);
+          core_reset_pulse(16);
+        end
+        begin
+          wait_cycles(phase);
+          expect_read(ADDR_ID, ID_VALUE, "ID read raised as rst_n falls");
+        end
+      join
+      wait_core_running();
+    end
+
     // rst_n after odd and even counts
     for (int parity = 1; parity <= 2; parity++) begin
       for (int k = 1; k < parity; k++)
@@ -2257,6 +2344,11 @@ module tsi_tb;
       LOCAL_RESPONSE, responses_slice, SLICE_RESPONSE, responses_cut);
     if (responses_held > 0)
       $display("note: %0d map accesses held by a swap, answered after %0d to %0d cycles", responses_held, held_low, held_high);
+    $display("note: rst_n timing at the AXI ports checked: %s, %s",
+      $sformatf("ready low at %0d axi_clk edges of %0d core resets (%0d with a valid waiting, %0d taken at the first edge allowed)", ready_edges,
+      ready_windows, ready_edges_waiting, ready_first_accepts),
+      $sformatf("SLVERR deadline of %0d cut-off accesses (answered %0d to %0d cycles early)", deadline_checks,
+      deadline_checks == 0 ? 0 : deadline_slack_low, deadline_checks == 0 ? 0 : deadline_slack_high));
     $display("FIGURE cycles %0d", cycle);
     if (fail_count == 0)
       $display("BENCH PASS");

@@ -55,7 +55,7 @@ Closed: the specification, interface and review table (doc/), the reference mode
 What release 1.1 changes since 1.0, and where each part stands:
 
 - Spare cells in both layouts (specification, Spare cells): 290 in the slice and 230 at the top in the spares build (run record "Spares pass"), with their check in the floorplan check and spoiled cases that each fail it (tests/cases/spares). In both clean builds the slice's spares passed the check (make signoff step spares_slice); the top's were not checked, having no final top.
-- Testbench: the response time of every AXI access and the outcome of every access that a reset cuts off are checked; two of the five surviving mutants are killed and the other three written up (tb/mutants.rst; slice and top 29 of 30 in the spares build).
+- Testbench: the response time of every AXI access and the outcome of every access that a reset cuts off are checked, and around a core reset so are the ready outputs and the deadline of the SLVERR answer (Interface, section Resets); two of the five surviving mutants are killed and the other three written up (tb/mutants.rst; slice and top 29 of 30 in the spares build).
 - Top grid: M7 straps at 5.4 um over the slices and an M8/M9 mesh at 10.8 um; sign-off's drop on the spares build's routed top was 1.68% VDD and 1.54% VSS against 2.3% (release 1.0: 2.13% and 2.29%).
 - ECO: it reads the constraints again on its extraction, so its port budgets count from the register that the extracted clock puts nearest the mean, and it sizes down delay cells on setup-short paths that keep 15 ps of hold (review row DR-40). This closed the slice's input setup miss of the spares build (-16.2 ps): in both clean builds `tsi_slice` ended **SIGNOFF PASS** in make signoff (28 passed; setup +4.9 ps at SS, hold +3.1 ps at FF, 41.6 mW, IR drop 0.53%, 16,762 standard cells with its spares).
 - Slice clocks at the top: the ECO's guard measures the slices by flat timing of its own database ahead of every repair and after the last round, and the fit corrects its estimate by it (DR-35). In the second clean build the guard found the slices within 13 ps of the top's registers at SS, FF and TT after the second round's fit, but the first fit landed slice 1 40 ps past its aim, because the ECO's route takes up the chains' wires again (DR-41).
@@ -75,7 +75,8 @@ The tools are the installed `signoff` command (the project's sign-off, which the
 
 | command | what it does |
 |---|---|
-| `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, four-state reset simulation, the top built with CAL_POSITIONS = 128 (`make short-round`), slice flow through global placement with the floorplan checks, early sign-off of both levels |
+| `make test` | landing checks, run by .ci/run: release test, function checks of both levels with mutants and coverage, the testbench's reset runs on a spoiled AXI slave (`make axi-reset-cases`), four-state reset simulation, the top built with CAL_POSITIONS = 128 (`make short-round`), slice flow through global placement with the floorplan checks, early sign-off of both levels |
+| `make axi-reset-cases` | the testbench's runs `reset_alone`, `reset_together` and `reset_after_write`, built in Verilator on the RTL, which must pass them, and on a copy of the AXI slave whose view of the core reset takes both reset stages low instead of either, which must fail at least one |
 | `make short-round-cases` | the CAL_POSITIONS = 128 run on twelve spoiled copies of the RTL, each of which must fail it |
 | `make slice-parameters`, `make slice-parameters-cases` | the check that every slice takes the top's CAL_POSITIONS alone, at a default equal to the slice's (in make test), and its seven spoiled cases |
 | `make layout` | both levels to GDS with their abstracts (`make slice-final`, then `make top-final`) |
